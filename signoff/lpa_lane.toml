@@ -1,0 +1,22 @@
+# Lane partition sign-off: what follows the implementation
+include = "signoff/lpa_lane.limits.toml"
+design = "designs/lpa_lane.json"
+
+[files]
+synth = "build/lpa_lane/synth/lpa_lane.v"
+def = "build/lpa_lane/pnr/final.def"
+gds = "build/lpa_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lpa_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpa_lane.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout flow; the RTL ties scan_out low"
