@@ -1,0 +1,49 @@
+# Estoril-LPA: RTL to GDS, tests and sign-off
+SHELL := /bin/bash
+PYTHON ?= python3
+export PYTHON
+
+LEVELS := lpa_lane lpa_top
+
+.PHONY: help test ci signoff signoff-lane signoff-top early lock bench-signoff mutants-signoff
+
+help:
+	@echo "make test      the CI checks (same as .ci/run)"
+	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command"
+
+# Tool recipes, testbench, model and layout flow
+-include tools/tools.mk
+-include tb/tb.mk
+-include model/model.mk
+-include flow/flow.mk
+
+# CI: each check runs even if an earlier one failed, and the summary line counts them
+CI_CHECKS ?= model-test cases-check lock bench-signoff synth-lane synth-top equiv-lane equiv-top \
+	place-lane place-top early floorplan-check floorplan-check-selftest bist-fault xcheck
+
+test ci:
+	$(PYTHON) scripts/run_checks.py $(CI_CHECKS)
+
+lock:
+	signoff lock
+
+# Testbench on the RTL with the sign-off command: lock, design, bench and mutants
+bench-signoff:
+	signoff run signoff/lpa_top.toml --only lock,design,bench --out build/signoff/bench
+
+mutants-signoff:
+	signoff run signoff/lpa_top.toml --only mutants --out build/signoff/mutants
+
+# Early constraint and tap checks on each placed level
+early:
+	signoff run signoff/lpa_lane.toml --early build/lpa_lane/pnr/place.def --out build/signoff/lpa_lane.early
+	signoff run signoff/lpa_top.toml --early build/lpa_top/pnr/place.def --out build/signoff/lpa_top.early
+
+# Whole sign-off, lane first
+signoff: signoff-lane signoff-top
+
+signoff-lane:
+	signoff run signoff/lpa_lane.toml --out build/signoff/lpa_lane
+
+signoff-top:
+	signoff run signoff/lpa_top.toml --out build/signoff/lpa_top
