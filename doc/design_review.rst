@@ -1,0 +1,88 @@
+=========================
+Estoril-LPA design review
+=========================
+
+Before any design work the plan was reviewed by reviewers who had no part in it
+and were given only the statement of work and the plan. They worked concrete
+cases through it step by step, recomputed its budgets and reported only faults
+that they could show, each with its failing case, and the plan was fixed for every
+finding below.
+
+The DR rows come from that review. The SR rows come from a second review of the
+same kind, of the decisions taken after it. A test marked planned is not built
+yet.
+
+=====  ==============================================  ========  ==========================================  ==============================
+ID     Failing case                                    Severity  Fix, or reason for none                     Covered by
+=====  ==============================================  ========  ==========================================  ==============================
+DR-1   The tile end went straight to the sequencer.    high      A tile-end marker goes through every lane   testbench run test=tileend
+       With fragments for quad 0 still queued, the               queue. A lane is done when its marker has
+       drain freed quad 0 and the fragments were then            issued and its last write has landed, and
+       written into the freed slots against the next             all four lanes drain together once all are
+       surface, losing light in about one tile in                done.
+       eight.
+DR-2   Discarding fully occluded fragments broke the   medium    Occlusion only clears mask bits and every   testbench run test=occlude
+       merge rules. A hidden class-2 fragment added              fragment went through the merge. SR-3 has
+       nothing to a class-2 slot, and a hidden                   since reversed this for fragments with an
+       class-7 fragment against two full slots was               empty mask, so drops are now counted only
+       not counted as a drop.                                    for fragments that still cover a sample.
+DR-3   An output queue of L entries (L the drain       medium    The drain issues against credits, and the   testbench runs test=workload
+       latency, say 5) overflows by two quads when               output queue holds DRAIN_LATENCY + 1 + s    (drain_cycles 256) and
+       pix_ready falls and the stop takes a cycle.               entries, 11 with s = 2.                     test=stalls
+       Issuing against L credits slows the drain to
+       308 cycles.
+DR-4   Lane queues of 8 entries, with occupancy seen   medium    The lane queue is 24 deep and frag_room     testbench run test=workload
+       a cycle late, block about 5% of beats at                  needs 12 free entries, derived from the     (fragments_per_kcycle 2000)
+       uniform traffic, about 1.90 fragments a cycle.            ready loop.
+DR-5   The macro has pins on its north, south and      high      Stacks are R0 west of their lane and MY     the floorplan check of
+       west edges, and the first floorplan had                   east of it, with 90 um channels between     orientation and channels, and
+       channels only between macros. The clock also              macros, 40 um edge and 60 um middle         the first global route's
+       reaches 24 macro pins, not 12.                            channels, and a die of about 3,640 x 1,645  congestion map (planned)
+                                                                 um. Insertion and skew cover all 24 pins.
+DR-6   A mux2_4 at a 6.9 fF macro pin gives 0.065 to   medium    An inv_16 drives each pin, behind an        sign-off electrical check at
+       0.093 ns at ss against the 0.04 ns limit, so              inverting mux. A pin that still misses is   the top, and the SRAM path
+       all 240 addr0, addr1 and wmask0 pins fail.                listed with its measured slew.              script's slew report (planned)
+DR-7   Output delays counted from the clk pin, with    medium    Port budgets count from the mean clock      early sign-off run, and the
+       port registers clocked at 6.1 ns, make                    arrival at the port registers in every      sign-off sdc and slack checks
+       pix_data miss by 1.74 ns and surf_ready by                constraint file.                            in func and mbist
+       2.74 ns.
+DR-8   rst_n alone after a write left the hclk half's  high      Each bridge half is reset by both resets,   testbench run test=resets
+       request toggle set, so the write (a BIST                  the held address and data have no reset,
+       start, say) was performed again. With a level             accesses get ERROR until both halves are
+       handshake, hresetn alone could write a zero or            idle, and each reset has a minimum length.
+       changing value to a changing address.
+DR-9   A BIST start during a drain at quad 100         medium    A start is taken only at idle and stays     testbench run test=bist
+       overwrote quads 100 to 255 and the partial                pending otherwise, tightened by SR-1.
+       surface. pix_last never came, and the surface
+       source's next beats were taken as a new
+       surface.
+DR-10  func fixed the BIST select at 0 and mbist at    medium    mbist leaves the select free, and the       sign-off run in mode mbist,
+       1, so its arcs through about 55 muxes a                   select rises one cycle before the first     and testbench run test=bist
+       wrapper were never timed. A late select loses             operation.                                  (mbist_cycles, every macro
+       the first write and a good macro fails.                                                               passing)
+DR-11  The macro has a typical Liberty only, and ss    high      The macro arcs are derated late at ss and   the SRAM path script on the
+       cells are about 1.95 times slower, so the read            early at ff, SRAM figures are marked as     routed top, flat across both
+       looks about 0.46 ns better than it is. No arc             estimates, and read capture flops are       levels (planned)
+       covers dout1 going invalid, so a capture flop             clocked at most 0.2 ns after clk1.
+       clocked 0.7 ns late at ff captures bad data
+       with hold reported clean.
+DR-12  Fragments to one pixel at issue distance 5 put  medium    The lane holds csb1 high in that cycle.     testbench assertion on the
+       a port 0 write and a port 1 read of one word                                                          macro pins, and testbench run
+       at one edge, which the macro leaves undefined.                                                        test=distance
+DR-13  In shift the hclk tree (about 0.45 ns at ff)    medium    Each chain keeps its hclk flops together,   sign-off slack check in mode
+       and the clk tree (at least 1.6 ns) are far                with a lockup latch at the hop between the  shift at ff, and the scan
+       apart, and a hop from an hclk flop to a clk               trees.                                      shift simulation through every
+       flop misses hold by about 0.9 ns.                                                                     chain (planned)
+SR-1   A BIST start taken after pix_last could         high      A tile is open from its first accepted      testbench run test=bist
+       destroy the next tile's surface, whose beats              surface beat until its pix_last, and a
+       were accepted before pix_last.                            start is taken only when no tile is open.
+SR-2   A scan capture cycle clocks both unbalanced     medium    A capture mode is added and timed at both   planned
+       trees, and no mode timed it.                              corners. The fix of the crossing paths is
+                                                                 still open.
+SR-3   A completely hidden light brightened a visible  medium    A fragment whose mask is empty after        testbench run test=occlude
+       light of the same class, because its intensity            occlusion is discarded, which supersedes
+       was merged.                                               DR-2's rule for that case.
+SR-4   The read-data hold rule named only clk1, so     medium    The rule applies per port at each corner:   the SRAM path script (planned)
+       the port 0 captures for BIST were unprotected.            port 0 capture flops within 0.2 ns after
+                                                                 clk0, port 1 within 0.2 ns after clk1.
+=====  ==============================================  ========  ==========================================  ==============================

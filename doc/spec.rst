@@ -1,0 +1,551 @@
+================================
+Estoril-LPA design specification
+================================
+
+Estoril-LPA accumulates light points for one display channel of the image
+generator. It works on tiles of 32x32 pixels with 8 samples per pixel. For every
+pixel it keeps the surface fragment and at most two merged light fragments, and
+when a tile drains it resolves each pixel to 16-bit linear RGB.
+
+The block is built in sky130 with the sky130_fd_sc_hd cells and runs at 104 MHz
+(9.615 ns). Four copies of one hardened partition, ``lpa_lane``, each own one
+pixel of every 2x2 quad, so the four lanes work on one quad together. Each lane
+has three ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros (256x32, one read/write
+port and one read port) at the top level, one for the surface and one for each
+light slot. The top level, ``lpa_top``, holds the fragment distributor, the tile
+sequencer, the AHB-Lite registers, the memory BIST controller and the twelve SRAM
+wrappers. Ports, registers and ordering rules are given in the Estoril-LPA
+interface specification.
+
+Levels and units
+================
+
+The design has two levels. ``lpa_top`` is the block, and ``lpa_lane`` is hardened
+once and placed as ``u_lane0`` to ``u_lane3``, with lanes 1 and 3 mirrored.
+
+The three macros of lane n sit in ``u_stackn`` (``lpa_mem_stack``), which holds
+``u_mem_surf``, ``u_mem_slot0`` and ``u_mem_slot1``. Each of these is an
+``lpa_mem_wrap`` around ``u_sram`` (``lpa_sram``), which holds ``u_macro``. Lane
+2's slot 0 macro is therefore ``u_stack2.u_mem_slot0.u_sram.u_macro``.
+
+======================  ========================================================
+Top unit                Job
+======================  ========================================================
+``lpa_distributor``     takes up to two fragments a beat, writes each into its
+                        lane queue, and writes a tile-end marker into all four
+``lpa_tile_sequencer``  runs the phases, feeds surface quads to the lanes,
+                        collects drained quads in the output queue and drives
+                        the pixel port
+``lpa_ahb_slave``       AHB-Lite slave on ``hclk``, with ``lpa_reg_bridge``
+                        (one request/acknowledge handshake per access into the
+                        ``clk`` domain) and ``lpa_regs``
+``lpa_mbist``           March C- controller for all twelve macros at once
+``lpa_mem_wrap``        BIST input muxes, BIST compare and fail flag, scan shadow
+                        register, macro wrapper
+cell wrappers           ``lpa_clock_gate``, ``lpa_clock_mux``, ``lpa_sync``,
+                        ``lpa_reset_sync``
+======================  ========================================================
+
+==================  ============================================================
+Lane unit           Job
+==================  ============================================================
+``lpa_hazard``      in-flight pixel check, issue control, newest-copy select
+``lpa_occlude``     clears the samples that a nearer surface covers
+``lpa_merge``       merges into the two slots and signals a drop
+``lpa_resolve``     palette copy, ``RESOLVE_CHANNELS`` channel datapaths,
+                    saturation
+``lpa_lane_ctrl``   lane queue, phase control, drain and clear addresses,
+                    surface writes
+==================  ============================================================
+
+Clocks, modes and resets
+========================
+
+The main clock ``clk`` (9.615 ns) enters on the north edge and the AHB clock
+``hclk`` (20 ns, asynchronous to ``clk``) on the east edge, with ``test_clk``
+(40 ns, shift at 25 MHz). ``clk`` and ``test_clk`` meet in ``u_clk_mux``, whose
+output ``clk_core`` clocks the lanes, all 24 macro clock pins and every top flop
+outside the AHB slave. ``hclk`` and ``test_clk`` meet in ``u_hclk_mux``, whose
+output ``hclk_core`` clocks the AHB slave and the ``hclk`` half of the bridge.
+``test_mode`` selects ``test_clk`` in both. The lane has one clock port, ``clk``.
+
+Every mode is timed at ss_100C_1v60 and ff_n40C_1v95 with 5% OCV, and with 0.3 ns
+setup and 0.05 ns hold uncertainty on every clock. ``test_mode`` and ``scan_en``
+are static within a mode.
+
+===========  ==========  ===================  ==================================
+Mode         Levels      Clocks               Case analysis
+===========  ==========  ===================  ==================================
+``func``     top, lane   ``clk``, ``hclk``    ``test_mode`` 0, ``scan_en`` 0,
+                                              BIST select 0
+``shift``    top, lane   ``test_clk``         ``test_mode`` 1, ``scan_en`` 1
+``mbist``    top         ``clk``, ``hclk``    ``test_mode`` 0, ``scan_en`` 0,
+                                              BIST select free
+``capture``  top         ``test_clk``         ``test_mode`` 1, ``scan_en`` 0
+===========  ==========  ===================  ==================================
+
+``mbist`` leaves the BIST select free, so the arcs from the select through the
+wrapper muxes to the macro pins are timed there. The select rises one cycle before
+the first BIST operation, which gives those arcs a full cycle.
+
+In a scan capture cycle ``test_clk`` clocks both the ``clk`` and the ``hclk``
+trees, which are far from balanced (about 0.45 ns against at least 1.6 ns at ff).
+The ``capture`` mode must therefore be timed at both corners, and every path that
+crosses between the two trees must meet hold in it. The lockup latches protect
+only the shift path. How the crossing paths are fixed in capture has not been
+chosen yet, and it stays listed as open until it has. The lane needs no capture
+mode, because it has one tree.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both are
+asserted asynchronously and released two clock edges after the pin through
+``lpa_reset_sync`` (``u_rst_sync`` on ``clk_core``, ``u_hrst_sync`` on
+``hclk_core``). ``rst_core_n`` also drives every lane's ``rst_n``. In
+``test_mode`` the synchronizers are bypassed, so the pins reach the flops
+directly.
+
+Each half of the register bridge is reset by both resets, the other domain's
+through an ``lpa_sync``. The held address and write data have no reset. After a
+reset of either domain every access gets ERROR until both halves are idle again,
+so a reset can never replay a write or perform a half-written one.
+
+When ``rst_n`` is asserted alone, every ``clk`` flop is reset. Tiles in progress
+are lost, the lane queues and pipelines empty, the palette (with its lane copies)
+and the drop counters read 0, and all BIST state is cleared. The SRAMs keep their
+contents, and the sequencer runs INIT after release to clear both slots.
+``frag_ready`` and ``surf_ready`` stay low through the reset and INIT, and
+``pix_valid`` is low. The AHB slave keeps running and answers ERROR.
+
+When ``hresetn`` is asserted alone, the AHB slave and the ``hclk`` half of the
+bridge are reset. Tile traffic goes on, and the palette, counters and BIST state
+keep their values. An access that was in flight is either performed once, before
+the ``clk`` half sees the reset, or not at all.
+
+``rst_n`` must be asserted for at least 10 ``clk`` cycles (96 ns). That spans at
+least four ``hclk`` edges, so the ``hclk`` half's synchronizer sees the reset at
+two edges in a row even if its first sample goes metastable. ``hresetn`` must be
+asserted for at least 5 ``hclk`` cycles (100 ns), which gives the ``clk`` half's
+synchronizer more than ten edges, for the same reason. Within its own domain each
+reset acts at once, since the flops are reset asynchronously.
+
+Data formats
+============
+
+================================  ====  ========================================
+Item                              Bits  Fields, most significant first
+================================  ====  ========================================
+light fragment (``frag_data``)      64  2'b0, pixel[9:0] = {y[4:0], x[4:0]},
+                                        mask[7:0], depth[23:0], class[3:0],
+                                        intensity[15:0]
+lane queue entry                    60  quad[7:0], mask[7:0], depth[23:0],
+                                        class[3:0], intensity[15:0]
+surface (``surf_data`` slice)       32  mask[7:0], depth[23:0]
+stored light slot                   32  mask[7:0], class[3:0], intensity[19:0],
+                                        all zeros when free
+pixel (``pix_data`` slice)          48  blue[15:0], green[15:0], red[15:0]
+================================  ====  ========================================
+
+A pixel's lane is {y[0], x[0]}, so lane 0 takes even x and even y, lane 1 odd x
+and even y, lane 2 even x and odd y, and lane 3 odd x and odd y. The quad index
+{y[4:1], x[4:1]} is the SRAM address. For example pixel (x 13, y 6) goes to lane
+1 at quad 0x36. A smaller depth is nearer, and an equal depth does not occlude.
+
+Operation
+=========
+
+Phases
+------
+
+====  ========  ================================================================
+Code  Phase     What happens
+====  ========  ================================================================
+0     INIT      both slots of all 256 words are written to zero (256 cycles or
+                more)
+1     SURFACE   a surface loads with no tile to drain, ``surf_ready`` high
+2     FRAGMENT  light fragments are taken, ``surf_ready`` low
+3     DRAIN     the tile drains while the next surface loads, ``surf_ready``
+                high until 256 beats are taken
+4     BIST      the March C- test runs on all twelve macros
+====  ========  ================================================================
+
+After a reset we run INIT and then SURFACE. SURFACE moves to FRAGMENT once 256
+beats have been taken. FRAGMENT ends when the ``frag_last`` beat has been taken
+and all four lanes report ``tile_done``, and then all lanes start the drain
+together. DRAIN ends when the tile's ``pix_last`` has transferred, and moves to
+FRAGMENT if the next surface is complete, otherwise to SURFACE.
+
+A tile is open from its first accepted surface beat until its ``pix_last``
+transfers. During a drain the next tile opens with its first surface beat, so two
+tiles can be open at once.
+
+A BIST start (CTRL.BIST_START or a rising edge on ``bist_start``) sets
+BIST_PENDING. While it is pending the sequencer takes no surface beat that would
+open a new tile, but an open tile runs to its ``pix_last``. The start is taken
+once no tile is open and the queues and pipelines are empty (STATUS.IDLE). The
+phase then goes to BIST, INIT and SURFACE. The rule exists because a surface
+accepted before ``pix_last`` already belongs to the next tile, and the test would
+overwrite it.
+
+Occlusion
+---------
+
+Each sample bit i of the fragment mask is cleared where surface mask bit i is set
+and the surface depth is smaller than the fragment depth. A fragment whose mask is
+empty after occlusion is discarded. No slot changes and no drop is counted, and
+this includes a fragment that arrives with an empty mask.
+
+We discard these because merging them would add the intensity of a light that
+covers no sample to a visible light of the same class, and brighten it. As a side
+effect every stored slot has a non-zero mask, so a free slot (a word of all zeros)
+is never ambiguous.
+
+Merge
+-----
+
+A fragment that still covers a sample is merged as follows, with its 16-bit
+intensity zero-extended to 20 bits:
+
+1. If a slot holds the same class, the mask is ORed into it and the intensity is
+   added, saturating at 0xFFFFF. Slot 0 is checked first, and the two slots never
+   hold one class.
+2. Otherwise the fragment takes a free slot, slot 0 first.
+3. Otherwise we compare weakness, which is intensity x popcount(mask). The weaker
+   slot is picked (slot 0 when they are equal). If the new fragment's weakness is
+   at most that slot's, the new fragment is dropped, else it replaces the slot.
+   Either way the lane's ``drop`` pulse fires once.
+
+For example, let slot 0 hold class 2 at intensity 0x300 over four samples
+(weakness 0xC00) and slot 1 class 9 at 0x100 over eight (0x800). A class-4
+fragment of intensity 0x200 over four samples (0x800) ties with slot 1 and is
+dropped. Over five samples (0xA00) it would replace slot 1.
+
+Resolve
+-------
+
+For each channel c (0 red, 1 green, 2 blue)::
+
+   out_c = min(65535, floor(sum over slots of pal_c[class] * intensity * popcount(mask) / 2^19))
+
+A free slot contributes 0. Each product has 16 + 20 + 4 bits, so the sum of two
+needs 41 bits before the shift. A slot of intensity 0x10000 over all eight samples
+gives back exactly its palette colour.
+
+As a worked example, take palette class 3 = (red 0xFFFF, green 0x8000, blue 0)
+and class 5 = (0, 0x4000, 0xFFFF), with these slots:
+
+====  =====  ==============  =========  ==============  =============
+Slot  Class  Mask (samples)  Intensity  Red term        Green term
+====  =====  ==============  =========  ==============  =============
+0     3      0x0F (4)        0x0C000    12,884,705,280  6,442,450,944
+1     5      0x3C (4)        0x20000    0               8,589,934,592
+====  =====  ==============  =========  ==============  =============
+
+Red is floor(12,884,705,280 / 524,288) = floor(24,575.6) = 24,575. Green is
+15,032,385,536 / 524,288 = 28,672. Blue is 0xFFFF x 0x20000 x 4 / 2^19 = 65,535,
+right at the clamp. Had slot 1 held 0x40000, blue would be 131,070 before the
+clamp.
+
+Lane pipeline
+=============
+
+=====  =====  ==================================================================
+Stage  Cycle  Work
+=====  =====  ==================================================================
+I      0      issue, the read address leaves a lane flop
+R      1      the macros capture the address at the rising edge and give data
+              after the falling edge
+C      2      the lane captures the 96 read bits and replaces stale slot data
+              with the newest in-flight copy
+M1     3      occlusion, class match, slot choice
+M2     4      saturating add, weakness, drop decision, write data into a flop
+W      5      the macros capture the write at the edge that ends this cycle
+=====  =====  ==================================================================
+
+The loop from the read address at the macro (the edge starting cycle 1) to the
+write of the same word (the edge ending cycle 5) takes five cycles, within the
+statement of work's nine.
+
+In-flight check
+---------------
+
+Take fragment A issued in cycle 0 and fragment B to the same pixel issued d cycles
+later. B reads the macro at the edge starting cycle d+1, and A's write lands at
+the edge starting cycle 6. B therefore misses A's write whenever d is 5 or less,
+and the in-flight check compares each issue with the previous five (the issues in
+R, C, M1, M2 and W).
+
+=========  =====================================================================
+d          Where B gets A's result
+=========  =====================================================================
+1          nowhere yet, since A is still in M2 when B would enter M1. B waits
+           one cycle and becomes d = 2.
+2          from A's M2 flop, straight into B's M1
+3          from A's W stage, at B's C stage
+4          from the last-writes register, at B's C stage
+5          from the last-writes register. A's write and B's read meet on one
+           word at one edge, so the lane holds ``csb1`` of that macro high.
+6 or more  from the SRAM, since A's write has landed
+=========  =====================================================================
+
+The last-writes register holds the writes of the two most recent edges, which is
+what d = 4 and 5 need. Two fragments of one beat to one pixel reach the queue
+together, so the second waits a cycle. The merge order is always the arrival
+order.
+
+A lane reports ``tile_done`` once its tile-end marker has issued and every write
+ahead of it has landed. Only then can a drain read a word without racing a
+fragment write.
+
+Lane queue and frag_room
+------------------------
+
+A beat accepted in cycle a is written into the lane queue at the end of cycle a+2,
+after the distributor's input and steering registers. The lane's count at the end
+of cycle c sets ``frag_room`` in cycle c+1, and the distributor's ``frag_ready``
+flop follows in c+2. Beats accepted in cycles c-1 to c+2 are therefore missing
+from the count that let them in. That is four beats, and since both fragments of a
+beat can go to one lane, up to 8 entries.
+
+``frag_room`` is high while at least 12 entries are free, so the 8 late entries
+still leave 4 spare and the queue never overflows. The queue is 24 deep, 12 above
+the threshold. That covers the bursts to one lane at uniform traffic, and it is
+more than the round trip plus eight (16) that keeps the port ready at two
+fragments a cycle.
+
+Drain and the output queue
+--------------------------
+
+A drain reads both slots of quads 0 to 255 in order, writes them back as zero and
+resolves the pixel. ``drain_hold`` leaves a sequencer flop and is registered again
+at the lane input, and a drain read issues in cycle c only if ``drain_hold`` was
+low in c-1. A stop therefore takes s = 2 cycles to act. The lane raises
+``pix_valid`` exactly ``DRAIN_LATENCY`` cycles after the read issued. This is a
+named constant in ``lpa_pkg``, currently 8, which may change with
+``RESOLVE_CHANNELS``.
+
+The sequencer spends a credit for every read that it lets issue, mirroring the
+lanes' pacing, and gets it back when the quad leaves on the pixel port. A read
+issued in cycle c lands in the output queue at the end of c + ``DRAIN_LATENCY``
+and leaves at the earliest in the next cycle. The freed credit lowers
+``drain_hold`` one cycle later, and a new read issues one cycle after that. One
+credit is thus busy for ``DRAIN_LATENCY`` + 1 + s cycles, and to issue every
+cycle with ``pix_ready`` high the output queue holds ``DRAIN_LATENCY`` + 1 + s =
+8 + 1 + 2 = 11 entries. With ``pix_ready`` low the credits run out and nothing is
+lost.
+
+Resolve channels
+----------------
+
+``RESOLVE_CHANNELS`` in ``lpa_pkg`` sets how many colour channels a lane resolves
+at once (1 to 3, planned 3). It is a package constant because a hardened block is
+placed without parameter overrides. At 3 a lane resolves a pixel a cycle. At 1 it
+takes three cycles a pixel and a drain takes 768 cycles, and with about 4,000
+cells a channel the block shrinks by about a third.
+
+Memories, BIST and scan
+=======================
+
+Reads use port 1 and writes port 0, and port 0's read data feeds only the BIST.
+On the functional paths the wrapper adds only muxes. The macro limits the slew on
+``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns, so each of these 240 pins is
+driven by an inv_16 at the pin, behind an inverting mux. A pin that still misses
+is listed under ``[[timing.macro_pin]]`` with its measured slew.
+
+``lpa_mbist`` runs March C- through port 0 of all twelve macros at once. Port 1
+reads the word that port 0 wrote in the cycle before, so both ports see every
+word with both values. Commands reach the wrappers through one register stage per
+lane column, and the test runs with two data backgrounds, solid and checkerboard.
+March C- takes 10 operations per word, so one background costs 10 x 256 = 2,560
+cycles and two cost 5,120. With the select cycle, the broadcast stage and the last
+compares we estimate about 5,200 cycles, against 8,000 allowed. Each wrapper keeps
+a sticky fail flag, cleared when a run starts.
+
+The design has full scan with mux-D flops, and every clock gate's test enable is
+tied to ``scan_en``. There are 16 chains, and each passes through the top and
+through all four lanes (lane pins ``scan_in[k]`` and ``scan_out[k]``), with
+lengths within 10% of each other. We split every level's flops into sixteen equal
+segments, so the chains match by construction. In shift ``test_clk`` drives the
+``hclk`` tree (about 0.45 ns at ff) and the ``clk`` tree (at least 1.6 ns at ff).
+Each chain keeps its ``hclk`` flops together, and a lockup latch sits at its one
+hop between the trees.
+
+In ``test_mode`` both read ports of every macro are replaced by a 32-bit shadow
+scan register in the wrapper. It captures the XOR of the macro's inputs, which
+makes the inputs observable and the outputs controllable without a stage on the
+functional path.
+
+Floorplan
+=========
+
+The lanes stand as columns beside their stacks, so data flows from north to
+south.
+
+============  ====================  ============================================
+Region        Size (um)             Contents
+============  ====================  ============================================
+die           about 3,640 x 1,645   6.0 mm2, within the 7 mm2 limit
+north band    full width x 160      distributor, sequencer input side,
+                                    registers, BIST controller at the east end,
+                                    read channel of the top macros
+macro stack   480 x 1,372.5         three macros with 90 um channels between
+                                    them
+lane          about 340 x 1,372     one partition, 40 um from its stack
+south band    full width x 110      output queue, pixel port registers, write
+                                    channel of the bottom macros
+============  ====================  ============================================
+
+The stack is three 397.5 um macros and two 90 um channels, and the height is
+160 + 1,372.5 + 110 = 1,642.5 um, rounded up. From west to east the columns are a
+40 um edge channel, stack 0, 40, lane 0, 30, lane 1, 40, stack 1, a 60 um middle
+channel, stack 2, 40, lane 2, 30, lane 3, 40, stack 3 and a 40 um edge channel,
+which adds up to 3,640 um. The plain channels between lanes 0 and 1 and between
+lanes 2 and 3 are 30 um, the most allowed.
+
+The lane outline is 0.47 mm2. At 60% utilization it holds 0.28 mm2 of cells, or
+about 13 um2 for each of the 21,000 cells, which suits a mix of flops and small
+gates in this library.
+
+At R0 the macro has ``dout1``, ``clk1`` and ``addr1[0]`` on its north edge,
+``addr1[3:1]`` and ``csb1`` on its east edge, and ``addr1[7:4]``, ``din0``,
+``dout0``, ``wmask0``, ``addr0[0]`` and ``clk0`` on its south edge. The rest of
+``addr0``, ``csb0`` and ``web0`` are on the west edge. Each macro therefore needs
+a channel above it for read data, one below it for write data, and room to the
+west. Stacks west of their lane (0 and 2) are placed R0 and stacks east of their
+lane (1 and 3) MY, so port 1's side faces the partition. Lanes 1 and 3 are
+mirrored about the vertical axis, so every lane's memory edge faces its own stack.
+The north band carries the top macro's read channel, the south band the bottom
+macro's write channel, and the edge and middle channels the port 0 address pins
+of the stacks beside them.
+
+Top-level pins are on the north, south and east edges, as the interface
+specification lists them. The lane's pins are on its north edge (fragments,
+surface, phase control, palette, clock, reset, scan), its memory edge (each
+macro's signals at the height of that macro's channels) and its south edge
+(pixel, drop).
+
+Lanes route on met1 to met4 and the top on met1 to met5. The top grid has met4
+straps running north-south outside the macros and met5 straps running east-west
+over everything. Each lane has met1 rails and met4 straps, which are its supply
+pins and meet the top's met5 straps. Power enters at the strap ends on the die
+edges, where the chip's core ring joins them, and the drop is judged with those
+points as sources. Static IR drop stays within 3% per rail. A lane's drop adds to
+the top's, so we give the top 2% (36 mV at 1.80 V) and each lane 1% (18 mV). The
+macros are uncharacterized and count as 6 mW each (72 mW for twelve), an estimate.
+
+Clock plan
+==========
+
+One root feeds everything. The ``clk`` pin on the north edge goes through
+``u_clk_mux`` into a tree along the north band and down each column to the lane's
+clock pin and to the macro clock pins. ``clk0`` and ``clk1`` lie at opposite
+corners of a macro, so the tree reaches 24 macro pins.
+
+=====================================================  =========================
+Rule                                                   Limit
+=====================================================  =========================
+insertion from ``clk`` to every flop and macro pin     at most 6.8 ns
+insertion inside a lane                                at most 3.0 ns, leaving
+                                                       3.8 ns for the top
+skew over all flops and macro clock pins               at most 0.7 ns
+every flop that captures a macro's ``dout1``           at most 0.2 ns after that
+                                                       macro's ``clk1``
+every BIST flop that captures a macro's ``dout0``      at most 0.2 ns after that
+                                                       macro's ``clk0``
+=====================================================  =========================
+
+The last two rules hold per port at each corner. The macro holds its read data
+only briefly after the next rising edge and its Liberty has no arc for that, so
+the timer would report several ns of hold slack that is not there. A capture flop
+clocked early costs only setup, which the read budget below allows for.
+
+Timing budgets
+==============
+
+The top port budgets (fragment 4.3 ns, surface 4.8 ns, pixel 3.8 ns and AHB-Lite
+10 ns, each way, and the ready of a port the same as its data) count from the mean
+clock arrival at the port registers, because the neighbours are clocked at a
+matched insertion. The interface specification gives each port's figure.
+
+SRAM timing
+-----------
+
+The macro has a typical Liberty only. The constraints derate its arcs by the
+cells' slow-to-typical delay ratio (about 1.95) late at ss and by the
+fast-to-typical ratio early at ff, and every SRAM timing figure here is an
+estimate on that basis. Functional SRAM paths keep 5% of the period (0.48 ns) as
+setup slack in ``func``, with the BIST logic in place.
+
+A read has half a cycle, because the macro gives data after the falling edge of
+``clk1`` and the lane captures it at the next rising edge.
+
+==========================================================  ========
+Read path at ss (estimate)                                  ns
+==========================================================  ========
+falling edge of ``clk1`` to the capture edge                4.81
+``dout1`` delay, 0.34 to 0.48 typical, derated              up to 0.94
+setup uncertainty                                           0.30
+slack target                                                0.48
+left for the bypass mux, wire, setup and clock offset       3.09
+==========================================================  ========
+
+Writes and read addresses have a full cycle. After uncertainty, the slack target
+and the derated macro setup (0.103 ns typical, about 0.20 ns at ss) they have
+about 8.6 ns.
+
+Lane port budgets
+-----------------
+
+The lane registers every input before use and drives every output from a flop, so
+each path across its boundary runs from a flop on one side to a flop on the
+other. We split each path by where its top end sits. North-edge signals come from
+or go to flops in the north band, up to about 1.3 mm away for the distributor and
+sequencer and about 3 mm for the palette broadcast to lane 0. Memory signals cross
+the 40 um channel and run through a wrapper to pins at most about 1 mm away around
+the macro. The top's share covers its clock-to-output, that wire and up to 0.7 ns
+of skew. The lane's share covers only its pin-to-flop wire, which stays short
+because its port flops sit near their edge.
+
+The table gives the delay outside the lane (its ``-max`` input and output delays)
+from the mean clock arrival. The minimum is 0 everywhere, so each side fixes its
+own hold. For the two memory groups the outside figure includes the 0.48 ns
+target, so zero slack in the lane's own run keeps the target when timed flat. The
+lane keeps 9.615 ns less 0.3 ns of uncertainty less the outside figure (40 ns in
+shift).
+
+==============  ============================================  ========  ========
+Group           Lane ports                                    Outside   Lane
+                                                              (ns)      (ns)
+==============  ============================================  ========  ========
+north inputs    ``frag_*``, ``surf_*``, ``init_start``,       6.0       3.3
+                ``drain_start``, ``drain_hold``, ``pal_*``,
+                ``rst_n``
+north outputs   ``frag_room``, ``tile_done``, ``busy``        6.0       3.3
+south outputs   ``pix_valid``, ``pix_data``, ``drop``         6.0       3.3
+memory outputs  ``mem_read_addr``, ``mem_read_enable``,       6.0       3.3
+                ``mem_surf_addr``, ``mem_slot_addr``,
+                ``mem_write_enable``, ``mem_write_data``
+read data       ``mem_read_data``                             7.0       2.3
+scan (shift)    ``scan_in``, ``scan_out``                     15.0      24.7
+==============  ============================================  ========  ========
+
+For the read data the top's 6.5 ns (before the target) is the half cycle (4.81),
+the derated access (0.94) and 0.75 ns for the bypass mux and up to 400 um from the
+``dout1`` pins to the lane edge. Of the lane's 2.3 ns, about 0.6 ns is buffer,
+wire and setup, and the rest absorbs a capture flop clocked up to 0.7 ns before
+``clk1``. For the memory outputs the top needs about 2.4 ns of its 5.5 ns (mux,
+inv_16, 1 mm of wire, derated setup and skew). On the north inputs the worst case
+is the palette broadcast at about 3.9 ns with skew, within 6.0 ns.
+
+Throughput figures
+==================
+
+The testbench's workload run offers two fragments every cycle to uniformly random
+pixels and prints ``FIGURE fragments_per_kcycle N`` (fragments accepted times 1000
+over the cycles of FRAGMENT phase), which must be 2000. It also prints
+``FIGURE drain_cycles N``, from the first to the last quad transfer of a tile,
+both counted, with ``pix_ready`` high. This must be 256 at ``RESOLVE_CHANNELS`` =
+3. The BIST run prints ``FIGURE mbist_cycles N``, counted from the cycle the BIST
+select rises to the cycle BIST_DONE is set (the INIT after it is not counted),
+which must be at most 8,000.
