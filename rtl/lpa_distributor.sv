@@ -1,4 +1,10 @@
-// PORT LIST FIXED; body to be written
+// Fragment distributor
+//
+// A beat of up to two fragments is taken into the input register, turned into
+// lane queue entries and steered by {y[0], x[0]} into one register set per lane,
+// so it reaches the lane queues two cycles after it was accepted. The beat with
+// frag_last closes the port until the sequencer drops accept_enable, and one
+// cycle after that beat's entries a tile-end marker goes to all four lanes.
 module lpa_distributor
   import lpa_pkg::*;
 (
@@ -24,5 +30,100 @@ module lpa_distributor
   output logic [LANES*ENTRY_BITS-1:0]  lane_entry1,
   output logic [LANES-1:0]             lane_end
 );
+
+  localparam int COORD_BITS = 5;
+  localparam int KEPT_BITS = FRAG_PIXEL_LSB + 2 * COORD_BITS;
+
+  logic                  port_take;
+  logic                  last_take;
+  logic                  last_block;
+
+  logic [1:0]            held_valid;
+  logic [KEPT_BITS-1:0]  held_fragment [2];
+  logic                  end_pending;
+
+  logic [COORD_BITS-1:0] x [2];
+  logic [COORD_BITS-1:0] y [2];
+  logic [ENTRY_BITS-1:0] entry [2];
+  logic [1:0]            target [2];
+  logic [LANES-1:0]      to_lane [2];
+
+  // Port handshake
+  assign port_take = frag_valid & frag_ready;
+  assign last_take = port_take & frag_last;
+
+  // frag_ready stays low from the beat after frag_last until accept_enable has
+  // been low, because accept_enable falls only two cycles after that beat.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frag_ready <= 1'b0;
+      last_block <= 1'b0;
+    end else begin
+      frag_ready <= accept_enable & (&lane_room) & ~last_take & ~last_block;
+      last_block <= (last_block | last_take) & accept_enable;
+    end
+  end
+
+  // Input register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+      last_accepted <= 1'b0;
+    end else begin
+      held_valid <= frag_keep & {2{port_take}};
+      last_accepted <= last_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_fragment[0] <= frag_data[0 +: KEPT_BITS];
+    held_fragment[1] <= frag_data[FRAG_BITS +: KEPT_BITS];
+  end
+
+  // Entry format and lane choice
+  for (genvar k = 0; k < 2; k++) begin : g_fragment
+    assign x[k] = held_fragment[k][FRAG_PIXEL_LSB +: COORD_BITS];
+    assign y[k] = held_fragment[k][FRAG_PIXEL_LSB+COORD_BITS +: COORD_BITS];
+    assign entry[k] = {y[k][4:1], x[k][4:1], held_fragment[k][ENTRY_QUAD_LSB-1:0]};
+    assign target[k] = {y[k][0], x[k][0]};
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign to_lane[k][lane] = held_valid[k] & (target[k] == lane);
+    end
+  end
+
+  // Steering register
+  // A lane that gets only fragment 1 takes it as entry0, so its writes are
+  // always 00, 01 or 11 and entry0 is the older one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_write <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_write[2*lane] <= to_lane[0][lane] | to_lane[1][lane];
+        lane_write[2*lane+1] <= to_lane[0][lane] & to_lane[1][lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_entry0[lane*ENTRY_BITS +: ENTRY_BITS] <= to_lane[0][lane] ? entry[0] : entry[1];
+      lane_entry1[lane*ENTRY_BITS +: ENTRY_BITS] <= entry[1];
+    end
+  end
+
+  // Tile-end marker
+  // The marker follows the last beat's writes by one cycle. No beat can be
+  // written in that cycle, since frag_ready was low the cycle after frag_last.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_pending <= 1'b0;
+      lane_end <= '0;
+    end else begin
+      end_pending <= last_accepted;
+      lane_end <= {LANES{end_pending}};
+    end
+  end
 
 endmodule
