@@ -543,7 +543,13 @@ Throughput figures
 
 The testbench's workload run offers two fragments every cycle to uniformly random
 pixels and prints ``FIGURE fragments_per_kcycle N`` (fragments accepted times 1000
-over the cycles of FRAGMENT phase), which must be 2000. It also prints
+over the cycles of FRAGMENT phase), which must be 2000. The phase is counted as the
+fragment port sees it, from the first cycle of the tile with ``frag_ready`` high to
+the cycle that transfers the ``frag_last`` beat, both counted. Around that window
+the sequencer spends one cycle raising ``frag_ready`` and, after the last beat,
+waits for every lane's ``tile_done`` (about 13 cycles with the lane pipeline
+full). Those cycles belong to the handover between phases, and with them counted
+no finite tile could reach 2000. It also prints
 ``FIGURE drain_cycles N``, from the first to the last quad transfer of a tile,
 both counted, with ``pix_ready`` high. This must be 256 at ``RESOLVE_CHANNELS`` =
 3. The BIST run prints ``FIGURE mbist_cycles N``, counted from the cycle the BIST
