@@ -258,9 +258,10 @@ Access starts         Outcome
 ====================  ==========================================================
 during ``rst_n``      ERROR, also while ``u_rst_sync`` still holds the ``clk``
                       domain in reset
-during ``hresetn``    not taken (``ahb_readyout`` high, ``ahb_resp`` 0), also
-                      for the two ``hclk`` edges after the release
-after either reset    ERROR until both bridge halves are idle
+during ``hresetn``    none can start: the slave holds ``ahb_readyout`` high and
+                      ``ahb_resp`` 0, and the master is in the same reset
+after either reset    ERROR until both bridge halves are idle, from the first
+                      cycle after the release on
 later                 normal, at the latest from the 8th ``hclk`` cycle after
                       the later release of the two
 ====================  ==========================================================

@@ -119,7 +119,12 @@ contents, and the sequencer runs INIT after release to clear both slots.
 ``pix_valid`` is low. The AHB slave keeps running and answers ERROR.
 
 When ``hresetn`` is asserted alone, the AHB slave and the ``hclk`` half of the
-bridge are reset. Tile traffic goes on, and the palette, counters and BIST state
+bridge are reset. The slave's front end (its state and response flops) is reset
+by the pin itself and not through ``u_hrst_sync``. AHB-Lite releases HRESETn on
+an HCLK edge and no transfer can be under way at that moment, so these flops keep
+their reset value across the release, and a transfer in the very first cycle after
+it is answered with ERROR instead of being lost while the synchronizer still holds
+the rest of the domain. Tile traffic goes on, and the palette, counters and BIST state
 keep their values. An access that was in flight is either performed once, before
 the ``clk`` half sees the reset, or not at all.
 
