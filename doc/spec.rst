@@ -306,29 +306,39 @@ fragment write.
 Lane queue and frag_room
 ------------------------
 
-A beat accepted in cycle a is written into the lane queue at the end of cycle a+2,
-after the distributor's input and steering registers. The lane's count at the end
-of cycle c sets ``frag_room`` in cycle c+1, and the distributor's ``frag_ready``
-flop follows in c+2. Beats accepted in cycles c-1 to c+2 are therefore missing
-from the count that let them in. That is four beats, and since both fragments of a
-beat can go to one lane, up to 8 entries.
+A beat accepted in cycle a is written into the lane queue at the end of cycle a+3,
+after the distributor's input and steering registers and the lane's own input
+register. The lane's count at the end of cycle c sets ``frag_room`` in cycle c+1,
+and the distributor's ``frag_ready`` flop follows in c+2. Beats accepted in cycles
+c-2 to c+2 are therefore missing from the count that let them in. That is five
+beats, and since both fragments of a beat can go to one lane, up to 10 entries.
 
-``frag_room`` is high while at least 12 entries are free, so the 8 late entries
-still leave 4 spare and the queue never overflows. The queue is 24 deep, 12 above
-the threshold. That covers the bursts to one lane at uniform traffic, and it is
-more than the round trip plus eight (16) that keeps the port ready at two
-fragments a cycle.
+``frag_room`` is high while at least 12 entries are free, so the 10 late entries
+still leave 2 spare and the queue never overflows. The queue is 24 deep, 12 above
+the threshold, which is more than the round trip plus eight (18) that keeps the
+port ready at two fragments a cycle. The lane's smoke runs with hot quads filled
+the queue to 22 of 24 entries, which is the bound above.
 
 Drain and the output queue
 --------------------------
 
 A drain reads both slots of quads 0 to 255 in order, writes them back as zero and
-resolves the pixel. ``drain_hold`` leaves a sequencer flop and is registered again
-at the lane input, and a drain read issues in cycle c only if ``drain_hold`` was
-low in c-1. A stop therefore takes s = 2 cycles to act. The lane raises
-``pix_valid`` exactly ``DRAIN_LATENCY`` cycles after the read issued. This is a
-named constant in ``lpa_pkg``, currently 8, which may change with
-``RESOLVE_CHANNELS``.
+resolves the pixel. It never reads the surface SRAM, and surface writes happen only
+in the SURFACE and DRAIN phases, when no fragment issues. A surface word is
+therefore never read and written at one edge, and the lane applies the same-word
+rule only to the two slot macros.
+
+``drain_hold`` leaves a sequencer flop and is registered again at the lane input.
+A drain read issues in cycle c (the cycle in which the lane decides to issue, its
+address leaving the lane at c+1) only if ``drain_hold`` was low in c-1, so a stop
+takes s = 2 cycles to act. The first read can issue two cycles after
+``drain_start``. The lane raises ``pix_valid`` exactly ``DRAIN_LATENCY`` cycles
+after the read issued. This is a named constant in ``lpa_pkg``,
+7 + ceil(3 / ``RESOLVE_CHANNELS``), so 8 at three channels and 10 at one. Reads
+follow one another every cycle at three channels, every two cycles at two and
+every three at one. The sequencer does not copy that pacing: it counts a credit
+for every cycle in which ``drain_hold`` was low and takes it back when no quad
+arrives ``DRAIN_LATENCY`` cycles later.
 
 The sequencer spends a credit for every read that it lets issue, mirroring the
 lanes' pacing, and gets it back when the quad leaves on the pixel port. A read

@@ -50,7 +50,7 @@ package lpa_pkg;
   localparam int MEMS = 3;
 
   // Lane pipeline: cycles from a drain read's issue to its pix_valid
-  localparam int DRAIN_LATENCY = 8;
+  localparam int DRAIN_LATENCY = 7 + (3 + RESOLVE_CHANNELS - 1) / RESOLVE_CHANNELS;
 
   // Scan
   localparam int SCAN_CHAINS = 16;
