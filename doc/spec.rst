@@ -523,8 +523,10 @@ of skew. The lane's share covers only its pin-to-flop wire, which stays short
 because its port flops sit near their edge.
 
 The table gives the delay outside the lane (its ``-max`` input and output delays)
-from the mean clock arrival. The minimum is 0 everywhere, so each side fixes its
-own hold. For the two memory groups the outside figure includes the 0.48 ns
+from the mean clock arrival. The minimum is 0 everywhere but on the read data, so
+each side fixes its own hold. The read data's minimum is 0.2 ns, because every
+capture flop is clocked at most 0.2 ns after its macro's ``clk1``; with 0 the hold
+repair would put delay cells on this half-cycle path. For the two memory groups the outside figure includes the 0.48 ns
 target, so zero slack in the lane's own run keeps the target when timed flat. The
 lane keeps 9.615 ns less 0.3 ns of uncertainty less the outside figure (40 ns in
 shift).
@@ -542,7 +544,7 @@ memory outputs  ``mem_read_addr``, ``mem_read_enable``,       6.0       3.3
                 ``mem_surf_addr``, ``mem_slot_addr``,
                 ``mem_write_enable``, ``mem_write_data``
 read data       ``mem_read_data``                             7.0       2.3
-scan (shift)    ``scan_in``, ``scan_out``                     15.0      24.7
+scan (shift)    ``scan_in``, ``scan_out``                     10.0      29.7
 ==============  ============================================  ========  ========
 
 For the read data the top's 6.5 ns (before the target) is the half cycle (4.81),

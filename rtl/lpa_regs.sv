@@ -167,19 +167,31 @@ module lpa_regs
       .gated_clk   (count_clk[lane])
     );
 
-    logic [31:0] count;
+    logic [15:0] count_low;
+    logic [15:0] count_high;
+    logic        low_full;
 
+    // The high half steps on a registered all-ones flag of the low half, so
+    // that no carry has to ripple through all 32 bits in one cycle.
     always_ff @(posedge count_clk[lane] or negedge rst_n) begin
       if (!rst_n) begin
-        count <= '0;
+        count_low <= '0;
+        count_high <= '0;
+        low_full <= 1'b0;
       end else if (drop_clear) begin
-        count <= '0;
+        count_low <= '0;
+        count_high <= '0;
+        low_full <= 1'b0;
       end else begin
-        count <= count + 32'd1;
+        count_low <= count_low + 16'd1;
+        low_full <= (count_low == 16'hfffe);
+        if (low_full) begin
+          count_high <= count_high + 16'd1;
+        end
       end
     end
 
-    assign drop_count[lane] = count;
+    assign drop_count[lane] = {count_high, count_low};
   end
 
   // Read back

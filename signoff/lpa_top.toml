@@ -25,9 +25,16 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[macro]]
 name = "lpa_lane"
-lef = "build/lpa_lane/abstract/lpa_lane.lef"
+lef = "build/lpa_lane/pnr/abstract/lpa_lane.lef"
 gds = "build/lpa_lane/final.gds"
-lib = { slow = "build/lpa_lane/abstract/lpa_lane_ss_100C_1v60.lib", typical = "build/lpa_lane/abstract/lpa_lane_tt_025C_1v80.lib", fast = "build/lpa_lane/abstract/lpa_lane_ff_n40C_1v95.lib" }
+lib = { slow = "build/lpa_lane/pnr/abstract/lpa_lane_ss_100C_1v60.lib", typical = "build/lpa_lane/pnr/abstract/lpa_lane_tt_025C_1v80.lib", fast = "build/lpa_lane/pnr/abstract/lpa_lane_ff_n40C_1v95.lib" }
+
+# Scan ports in shift, on the test clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
 
 [[inserted]]
 hold = { scan_en = 0 }
