@@ -1,0 +1,278 @@
+#!/usr/bin/env python3
+"""Hold a placed level's DEF and the flow's settings to the floorplan and scan targets."""
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
+CELL_LEFS = [
+    f"{PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef",
+    f"{PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef",
+]
+SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
+LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
+
+# Targets
+LANE_UTILIZATION = 60.0
+# The outline is sized at 60% from the synthesized cells and their scan twins; taps and repair buffers add
+# a few points by placement.
+LANE_UTILIZATION_TOLERANCE = 6.0
+PAIR_CHANNEL_MAX = 30.0
+HALO = 5.0
+STACK_GRID = 6.9
+STACK_EDGE_OFFSET = (0.5, 1.6)
+TOP_LAYER = {"lpa_lane": "met4", "lpa_top": "met5"}
+
+failures = []
+
+
+def verdict(ok, item, detail):
+    print(f"{'PASS' if ok else 'FAIL'} {item}: {detail}")
+    if not ok:
+        failures.append(item)
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    """The parts of a DEF that the checks need, in microns."""
+    design = {"components": {}, "pins": {}, "rows": [], "blockages": [], "nets": {}, "layers": set()}
+    with open(path) as stream:
+        text = stream.read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    design["name"] = re.search(r"^DESIGN (\S+) ;", text, re.M).group(1)
+    die = [int(v) / scale for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design["die"] = die
+
+    for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(v) for v in match.groups())
+        design["rows"].append((x / scale, y / scale, (x + count_x * step_x) / scale))
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for match in re.finditer(r"- (\S+) (\S+)(.*?);", section, re.S):
+        name, master, rest = match.groups()
+        place = re.search(r"(PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        if place:
+            design["components"][name] = (master, int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4))
+        else:
+            design["components"][name] = (master, None, None, None)
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for match in re.finditer(r"- (\S+) \+ NET (\S+)(.*?);", section, re.S):
+        name, _, rest = match.groups()
+        layers = re.findall(r"LAYER (\S+)", rest)
+        design["layers"].update(layers)
+        place = re.search(r"(PLACED|FIXED) \( (-?\d+) (-?\d+) \)", rest)
+        if "SPECIAL" not in rest and place:
+            design["pins"][name] = (int(place.group(2)) / scale, int(place.group(3)) / scale)
+
+    blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if blockages:
+        for match in re.finditer(r"- PLACEMENT(.*?)RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", blockages.group(1)):
+            box = [int(v) / scale for v in match.groups()[1:]]
+            design["blockages"].append(("SOFT" in match.group(1), box))
+
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if special:
+        design["layers"].update(re.findall(r"(?:ROUTED|NEW) (\S+)", special.group(1)))
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    for match in re.finditer(r"- (\S+)(.*?);", section, re.S):
+        name, rest = match.groups()
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", rest)
+        design["layers"].update(re.findall(r"(?:ROUTED|NEW) (\S+)", rest))
+    return design
+
+
+def pin_edge(design, x, y):
+    x0, y0, x1, y1 = design["die"]
+    distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
+    return min(distances, key=distances.get)
+
+
+def check_pin_sides(design, expected_side):
+    misses = []
+    for name, (x, y) in sorted(design["pins"].items()):
+        side = pin_edge(design, x, y)
+        if side != expected_side(name):
+            misses.append(f"{name} on {side}")
+    verdict(not misses, "pin sides", f"{len(design['pins'])} pins" if not misses else ", ".join(misses[:8]))
+
+
+def check_layers(design, setup):
+    top = TOP_LAYER[design["name"]]
+    with open(setup) as stream:
+        setting = re.search(r"^set routing_layers (\S+)", stream.read(), re.M)
+    verdict(setting is not None and setting.group(1) == f"met1-{top}", "routing layers in the flow",
+            setting.group(1) if setting else f"no routing_layers in {setup}")
+    used = sorted(design["layers"] & set(LAYERS), key=LAYERS.index)
+    above = [layer for layer in used if LAYERS.index(layer) > LAYERS.index(top)]
+    verdict(not above, "layers in the DEF", f"{', '.join(used)}, limit {top}")
+
+
+def check_scan(design):
+    flops = [n for n, c in design["components"].items() if re.search(r"__e?df[a-z]+_\d+$", c[0])]
+    scan_flops = {n for n, c in design["components"].items() if re.search(r"__s(e)?df[a-z]+_\d+$", c[0])}
+    verdict(not flops and scan_flops, "scan flops",
+            f"{len(scan_flops)} scan flops, {len(flops)} plain" + (f" such as {flops[0]}" if flops else ""))
+
+    # Follow scan_en from its port through buffers and inverter pairs to every SCE pin
+    pin_net = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            pin_net[(inst, pin)] = net
+    reached = set()
+    seen = set()
+    nets = [(net, 0) for net, pins in design["nets"].items() if ("PIN", "scan_en") in pins]
+    while nets:
+        net, inverted = nets.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in design["nets"][net]:
+            master = design["components"].get(inst, ("",))[0]
+            if pin == "SCE" and not inverted:
+                reached.add(inst)
+            elif pin == "A" and re.search(r"__(clk)?buf_\d+$", master):
+                nets.append((pin_net.get((inst, "X")), inverted))
+            elif pin == "A" and re.search(r"__(clk)?inv_\d+$", master):
+                nets.append((pin_net.get((inst, "Y")), 1 - inverted))
+    missing = scan_flops - reached
+    verdict(scan_flops and not missing, "scan enable",
+            f"{len(reached & scan_flops)} of {len(scan_flops)} scan flops on scan_en")
+    print("NOTE scan chains: not stitched at this stage, so chain count and lengths are not checked")
+
+
+def check_lane(design, setup):
+    sizes = read_lef_sizes(CELL_LEFS)
+    cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in design["components"].values() if c[0] in sizes
+                    and "__fill" not in c[0] and "__decap" not in c[0])
+    core_area = sum((x1 - x0) * 2.72 for x0, _, x1 in design["rows"])
+    utilization = 100.0 * cell_area / core_area
+    verdict(abs(utilization - LANE_UTILIZATION) <= LANE_UTILIZATION_TOLERANCE, "lane utilization",
+            f"{utilization:.1f}% (target {LANE_UTILIZATION:.0f} +- {LANE_UTILIZATION_TOLERANCE:.0f})")
+
+    def side(name):
+        if name.startswith("mem_"):
+            return "west"
+        if name.startswith("pix_") or name == "drop":
+            return "south"
+        return "north"
+    check_pin_sides(design, side)
+
+    # Memory pins stand at their own macro's height: slot 1 at the bottom, slot 0, then the surface macro
+    def mean_y(bus, low, high):
+        ys = [design["pins"][f"{bus}[{i}]"][1] for i in range(low, high + 1)]
+        return sum(ys) / len(ys)
+    for bus in ("mem_read_data", "mem_write_data"):
+        heights = [mean_y(bus, 64, 95), mean_y(bus, 32, 63), mean_y(bus, 0, 31)]
+        verdict(heights == sorted(heights), f"{bus} order", " < ".join(f"{h:.0f}" for h in heights))
+
+    check_layers(design, setup)
+    check_scan(design)
+
+
+def check_top(design, setup):
+    sizes = read_lef_sizes(CELL_LEFS)
+    components = design["components"]
+    lanes = {}
+    for index in range(4):
+        master, x, y, orient = components.get(f"u_lane{index}", (None, None, None, None))
+        verdict(master == "lpa_lane" and x is not None, f"u_lane{index}", f"{master} at {x}, {y} {orient}")
+        lanes[index] = (x, y, orient)
+    lane_width, lane_height = read_lef_sizes([args.lane_lef])["lpa_lane"]
+    sram_width, sram_height = read_lef_sizes([args.sram_lef])[SRAM]
+
+    # Lanes 1 and 3 mirrored, so that every memory edge faces its own stack
+    for index, (x, y, orient) in lanes.items():
+        want = "FN" if index % 2 else "N"
+        verdict(orient == want, f"u_lane{index} orientation", f"{orient}, want {want}")
+
+    # Plain channels between the lanes of a pair
+    for west, east in ((0, 1), (2, 3)):
+        gap = lanes[east][0] - (lanes[west][0] + lane_width)
+        verdict(0 < gap <= PAIR_CHANNEL_MAX, f"channel u_lane{west}-u_lane{east}", f"{gap:.2f} um, at most {PAIR_CHANNEL_MAX:.0f}")
+        soft = any(s and b[0] <= lanes[west][0] + lane_width + 0.01 and b[2] >= lanes[east][0] - 0.01
+                   for s, b in design["blockages"])
+        verdict(soft, f"soft blockage u_lane{west}-u_lane{east}", "present" if soft else "missing")
+
+    # Stacks: west of their lane at R0, east of it at MY, every top edge just above a 6.9 um step
+    macros = defaultdict(list)
+    for name, (master, x, y, orient) in components.items():
+        if master != SRAM:
+            continue
+        match = re.match(r"u_stack(\d)\.u_mem_(surf|slot0|slot1)\.u_sram\.u_macro$", name.replace("\\", ""))
+        verdict(match is not None, f"macro {name}", "in a stack" if match else "in no stack")
+        if match:
+            macros[int(match.group(1))].append((name, x, y, orient))
+    for index in range(4):
+        stack = macros[index]
+        lane_x = lanes[index][0]
+        west = bool(stack) and stack[0][1] + sram_width <= lane_x
+        want = "N" if index % 2 == 0 else "FN"
+        verdict(len(stack) == 3, f"stack {index}", f"{len(stack)} macros")
+        verdict(len({m[1] for m in stack}) == 1, f"stack {index} column", f"x {sorted({m[1] for m in stack})}")
+        verdict(west == (index % 2 == 0), f"stack {index} side", "west of its lane" if west else "east of its lane")
+        for name, x, y, orient in stack:
+            verdict(orient == want, f"{name} orientation", f"{orient}, want {want}")
+            offset = (y + sram_height) % STACK_GRID
+            verdict(STACK_EDGE_OFFSET[0] <= offset <= STACK_EDGE_OFFSET[1], f"{name} top edge",
+                    f"{offset:.2f} um above a {STACK_GRID} um step")
+
+    # Keep-outs: no cell within the halo of a macro or lane
+    blocks = [(x, y, x + sram_width, y + sram_height) for s in macros.values() for _, x, y, _ in s]
+    blocks += [(x, y, x + lane_width, y + lane_height) for x, y, _ in lanes.values()]
+    intruders = []
+    for name, (master, x, y, orient) in components.items():
+        if master not in sizes or x is None:
+            continue
+        width, height = sizes[master]
+        for x0, y0, x1, y1 in blocks:
+            if x < x1 + HALO - 0.01 and x + width > x0 - HALO + 0.01 and y < y1 + HALO - 0.01 and y + height > y0 - HALO + 0.01:
+                intruders.append(name)
+                break
+    verdict(not intruders, "keep-outs", f"{HALO} um halos" + (f", {len(intruders)} cells inside, such as {intruders[0]}" if intruders else ""))
+
+    def side(name):
+        if name in ("clk", "rst_n") or name.startswith(("frag_", "surf_")):
+            return "north"
+        if name.startswith("pix_"):
+            return "south"
+        return "east"
+    check_pin_sides(design, side)
+    check_layers(design, setup)
+    check_scan(design)
+
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("def_file")
+parser.add_argument("--setup", help="the level's flow settings (setup.tcl)")
+parser.add_argument("--lane-lef", default="build/lpa_lane/pnr/abstract/lpa_lane.lef")
+parser.add_argument("--sram-lef", default=f"{PDK_ROOT}/sky130A/libs.ref/sky130_sram_macros/lef/{SRAM}.lef")
+args = parser.parse_args()
+
+placed = read_def(args.def_file)
+setup_file = args.setup or f"flow/{placed['name']}/setup.tcl"
+print(f"{placed['name']}: {args.def_file}, die {placed['die'][2]:.2f} x {placed['die'][3]:.2f} um")
+if placed["name"] == "lpa_lane":
+    check_lane(placed, setup_file)
+elif placed["name"] == "lpa_top":
+    check_top(placed, setup_file)
+else:
+    verdict(False, "design", f"unknown level {placed['name']}")
+print(f"{'FAIL' if failures else 'PASS'}: {len(failures)} of the checks above failed")
+sys.exit(1 if failures else 0)

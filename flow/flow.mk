@@ -1,0 +1,123 @@
+# Layout flow: one target for each stage and level, each stage starting from the database of the one before.
+# A stage is redone when the content of its inputs changes. Its .inputs file holds their hashes and is
+# rewritten only when they differ, so make's dates follow content.
+
+include tools/pnr.mk
+
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+PYTHON ?= python3
+
+SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+FLOW_COMMON := $(wildcard flow/common/*.tcl)
+
+LANE_NETLIST ?= build/lpa_lane/synth/lpa_lane.v
+LANE_SDC ?= constraints/lpa_lane.func.sdc
+TOP_NETLIST ?= build/lpa_top/synth/lpa_top.v
+TOP_SDC ?= constraints/lpa_top.func.sdc
+
+# The top places the lane's abstract, taken from this lane stage
+LANE_ABSTRACT_STAGE ?= place
+LANE_ABSTRACT := build/lpa_lane/pnr/abstract
+LANE_LIBS := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(LANE_ABSTRACT)/lpa_lane_$(corner).lib)
+TOP_VIEWS := build/lpa_top/pnr/views
+
+lpa_lane_short := lane
+lpa_lane_env := FLOW_NETLIST=$(LANE_NETLIST) FLOW_SDC=$(LANE_SDC)
+lpa_lane_inputs := $(LANE_NETLIST) $(LANE_SDC) $(wildcard constraints/*.sdc constraints/lpa_lane/*.sdc)
+lpa_top_short := top
+lpa_top_env := FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC)
+lpa_top_inputs := $(TOP_NETLIST) $(TOP_SDC) $(wildcard constraints/*.sdc constraints/lpa_top/*.sdc) $(TOP_VIEWS)/$(SRAM).lef $(TOP_VIEWS)/$(SRAM).lib \
+	$(LANE_ABSTRACT)/lpa_lane.lef $(LANE_LIBS)
+
+.PHONY: FORCE
+
+define hash_inputs
+	@mkdir -p $(@D)
+	@scratch=$@.$$$$; sha256sum $(filter-out FORCE,$^) > $$scratch || { rm -f $$scratch; exit 1; }; \
+	  if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; fi
+endef
+
+# $(1) level, $(2) stage, $(3) the stage before it
+define flow_stage
+build/$(1)/pnr/$(2).inputs: flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $($(1)_inputs) \
+	$(if $(3),build/$(1)/pnr/$(3).odb) FORCE
+	$$(hash_inputs)
+
+build/$(1)/pnr/$(2).odb: build/$(1)/pnr/$(2).inputs
+	@rm -f $$@
+	set -o pipefail; $($(1)_env) $$(PNR) flow/$(1)/$(2).tcl 2>&1 | tee build/$(1)/pnr/$(2).log || { rm -f $$@; exit 1; }
+
+.PHONY: $(2)-$($(1)_short)
+$(2)-$($(1)_short): build/$(1)/pnr/$(2).odb
+endef
+
+$(foreach level,lpa_lane lpa_top,$(eval $(call flow_stage,$(level),floorplan,)))
+$(foreach level,lpa_lane lpa_top,$(eval $(call flow_stage,$(level),scan,floorplan)))
+$(foreach level,lpa_lane lpa_top,$(eval $(call flow_stage,$(level),pdn,scan)))
+$(foreach level,lpa_lane lpa_top,$(eval $(call flow_stage,$(level),place,pdn)))
+$(foreach level,lpa_lane lpa_top,$(eval $(call flow_stage,$(level),cts,place)))
+$(foreach level,lpa_lane lpa_top,$(eval $(call flow_stage,$(level),route,cts)))
+$(foreach level,lpa_lane lpa_top,$(eval $(call flow_stage,$(level),eco,route)))
+
+# Lane abstract, one session a corner, slow last because it also writes the LEF
+$(LANE_ABSTRACT)/lpa_lane.inputs: flow/lpa_lane/abstract.tcl flow/lpa_lane/setup.tcl $(FLOW_COMMON) $(lpa_lane_inputs) \
+	build/lpa_lane/pnr/$(LANE_ABSTRACT_STAGE).odb FORCE
+	$(hash_inputs)
+
+$(LANE_ABSTRACT)/lpa_lane.lef: $(LANE_ABSTRACT)/lpa_lane.inputs
+	@rm -f $@
+	set -o pipefail; for corner in fast typical slow; do \
+	  FLOW_CORNERS=$$corner FLOW_ABSTRACT_STAGE=$(LANE_ABSTRACT_STAGE) $(lpa_lane_env) \
+	    $(PNR) flow/lpa_lane/abstract.tcl 2>&1 | tee $(LANE_ABSTRACT)/$$corner.log || exit 1; \
+	done
+
+$(LANE_LIBS): $(LANE_ABSTRACT)/lpa_lane.lef ;
+
+.PHONY: abstract-lane
+abstract-lane: $(LANE_ABSTRACT)/lpa_lane.lef
+
+# Run-time copies of the SRAM views
+# Repair stops on the SRAM's 0.04 ns slew limit at its address and mask pins, which no cell meets, so the copy
+# drops it; the SDC sets a limit of its own. The LEF states no antenna values, so the copy gives every input a
+# gate area and the router protects the nets into it.
+$(TOP_VIEWS)/$(SRAM).lib: $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(TOP_VIEWS)/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT ;/ { sub(/DIRECTION INPUT ;.*/, "ANTENNAGATEAREA 0.06 ;"); print }' $< > $@
+
+# Pictures
+build/lpa_lane/pnr/%.png: build/lpa_lane/pnr/%.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/lpa_lane/pnr/$*.def PICTURE_LEFS= PICTURE_PNG=$@ \
+	  openroad -no_splash -exit flow/picture.tcl
+
+build/lpa_top/pnr/%.png: build/lpa_top/pnr/%.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/lpa_top/pnr/$*.def \
+	  PICTURE_LEFS="$(TOP_VIEWS)/$(SRAM).lef $(LANE_ABSTRACT)/lpa_lane.lef" PICTURE_PNG=$@ \
+	  openroad -no_splash -exit flow/picture.tcl
+
+.PHONY: picture-lane picture-top
+picture-lane: build/lpa_lane/pnr/place.png
+picture-top: build/lpa_top/pnr/place.png
+
+# Floorplan and scan targets on the placed levels
+TOP_CHECK_VIEWS := --sram-lef $(TOP_VIEWS)/$(SRAM).lef --lane-lef $(LANE_ABSTRACT)/lpa_lane.lef
+
+.PHONY: floorplan-check floorplan-check-selftest
+floorplan-check: build/lpa_lane/pnr/place.odb build/lpa_top/pnr/place.odb
+	$(PYTHON) flow/check_floorplan.py build/lpa_lane/pnr/place.def
+	$(PYTHON) flow/check_floorplan.py build/lpa_top/pnr/place.def $(TOP_CHECK_VIEWS)
+
+# The check must fail on a copy of the top in which one macro of stack 0 is mirrored
+floorplan-check-selftest: build/lpa_top/pnr/place.odb
+	@mkdir -p build/lpa_top/pnr/selftest
+	sed '/^ *- u_stack0\.u_mem_surf\.u_sram\.u_macro $(SRAM) /s/) N ;/) FN ;/' build/lpa_top/pnr/place.def \
+	  > build/lpa_top/pnr/selftest/place.def
+	@if $(PYTHON) flow/check_floorplan.py build/lpa_top/pnr/selftest/place.def $(TOP_CHECK_VIEWS) \
+	  > build/lpa_top/pnr/selftest/check.log; then \
+	  echo "floorplan check passed an altered DEF"; exit 1; fi
+	grep '^FAIL u_stack0.u_mem_surf.u_sram.u_macro orientation' build/lpa_top/pnr/selftest/check.log

@@ -1,0 +1,93 @@
+source flow/lpa_lane/setup.tcl
+source flow/common/scan.tcl
+
+read_kit_lefs $block_lefs
+read_kit_timing $block_libs
+read_verilog $netlist
+link_design $design
+read_constraints
+
+source flow/common/stack.tcl
+
+# Cell area with every flop counted as its scan twin
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set scan [scan_master $master]
+  if {$scan ne ""} {
+    set master $scan
+  }
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+# Outline
+# The lane stands beside its macro stack, so its height follows the stack and its width the utilization.
+# Widths are whole met4 pitches (0.92 um), so that a mirrored copy keeps its pins on the top's tracks.
+lassign [site_size] site_width site_height
+set margin_x 2.76
+set margin_y $site_height
+set die_height [snap_up $stack_height $site_height]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set core_width [snap_up [expr {$cell_area / $utilization / $core_height}] 0.92]
+set die_width [expr {$core_width + 2 * $margin_x}]
+puts [format "lane: cells %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um" \
+  $cell_area $die_width $die_height $core_width $core_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+make_tracks
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+# Taps
+tapcell -distance 14 -tapcell_master $tap_master
+
+# Pins
+proc bus_bits {name msb lsb} {
+  set bits {}
+  for {set i $msb} {$i >= $lsb} {incr i -1} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+
+proc edge_span {low high} {
+  return [format "%.2f-%.2f" $low $high]
+}
+
+# The memory edge is the west edge at R0. Each macro's port pins stand at the height of the channel that they
+# use: read data above the macro, write data below it. The bottom macro writes from the south band and the top
+# macro reads from the north band, so those pins sit at the ends of the edge.
+set slot1_write [concat [bus_bits mem_write_data 95 64] mem_write_enable\[2\]]
+set channel_a [concat [bus_bits mem_read_data 95 64] [bus_bits mem_write_data 63 32] mem_write_enable\[1\] \
+  [bus_bits mem_slot_addr 7 0]]
+set read_address [concat [bus_bits mem_read_addr 7 0] [bus_bits mem_read_enable 2 0]]
+set channel_b [concat [bus_bits mem_read_data 63 32] [bus_bits mem_write_data 31 0] mem_write_enable\[0\] \
+  [bus_bits mem_surf_addr 7 0]]
+set surf_read [bus_bits mem_read_data 31 0]
+
+set channel_a_low $sram_height
+set channel_b_low [expr {$stack_pitch + $sram_height}]
+set slot0_middle [expr {$stack_pitch + $sram_height / 2}]
+set_io_pin_constraint -pin_names $slot1_write -region left:[edge_span 5 60]
+set_io_pin_constraint -pin_names $channel_a -region left:[edge_span $channel_a_low [expr {$channel_a_low + $stack_channel}]]
+set_io_pin_constraint -pin_names $read_address -region left:[edge_span [expr {$slot0_middle - 30}] [expr {$slot0_middle + 30}]]
+set_io_pin_constraint -pin_names $channel_b -region left:[edge_span $channel_b_low [expr {$channel_b_low + $stack_channel}]]
+set_io_pin_constraint -pin_names $surf_read -region left:[edge_span [expr {$die_height - 60}] [expr {$die_height - 5}]]
+
+set south [concat pix_valid [bus_bits pix_data 47 0] drop]
+set_io_pin_constraint -pin_names $south -region bottom:*
+
+set north {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {![string match mem_* $name] && [lsearch -exact $south $name] < 0} {
+    lappend north $name
+  }
+}
+set_io_pin_constraint -pin_names $north -region top:*
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -corner_avoidance 5 -min_distance 1 -min_distance_in_tracks
+
+save_stage floorplan

@@ -1,0 +1,135 @@
+source flow/lpa_top/setup.tcl
+
+read_kit_lefs $block_lefs
+read_kit_timing $block_libs
+read_verilog $netlist
+link_design $design
+read_constraints
+
+# Macro pin drivers
+# Only the 16x inverter at the pin meets the macro's 0.04 ns slew limit on its address and mask pins, and the
+# run-time view drops that limit, so repair must neither resize these inverters nor buffer behind them.
+set pin_drivers [get_cells -hierarchical *u_sram.g_*_drv]
+if {[llength $pin_drivers] != 240} {
+  error "found [llength $pin_drivers] macro pin drivers, not 240"
+}
+set_dont_touch $pin_drivers
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $pin_drivers -filter "direction == output"]]
+
+source flow/common/stack.tcl
+lassign [site_size] site_width site_height
+
+set lane_master [[ord::get_db] findMaster lpa_lane]
+set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
+set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
+
+# Columns, west to east
+# Lanes start on whole met4 pitches (0.92 um), so that mirrored copies keep their pins on the top's tracks. The
+# channel between the two lanes of a pair is 32 pitches, just under the 30 um limit.
+set edge_channel 40.0
+set lane_channel 40.0
+set pair_channel 29.44
+set middle_channel 60.0
+set margin_x 2.76
+set margin_y $site_height
+
+set x $edge_channel
+foreach {west east} {0 1 2 3} {
+  set stack_x($west) [snap_up $x $site_width]
+  set stack_orient($west) R0
+  set lane_x($west) [snap_up [expr {$stack_x($west) + $sram_width + $lane_channel}] 0.92]
+  set lane_orient($west) R0
+  set lane_x($east) [expr {$lane_x($west) + $lane_width + $pair_channel}]
+  set lane_orient($east) MY
+  set stack_x($east) [snap_up [expr {$lane_x($east) + $lane_width + $lane_channel}] $site_width]
+  set stack_orient($east) MY
+  set x [expr {$stack_x($east) + $sram_width + $middle_channel}]
+}
+set die_width [snap_up [expr {$x - $middle_channel + $edge_channel}] $site_width]
+
+# Rows of macros, south to north
+# The bottom macro's top edge goes to the 6.9 um step nearest to a 110 um south band, and the stack pitch keeps
+# the others on the same offset.
+set south_band 110.0
+set north_band 160.0
+set slot1_top [expr {[snap_near [expr {$south_band + $sram_height - $stack_edge_offset}] $stack_grid] + $stack_edge_offset}]
+set stack_y [expr {$slot1_top - $sram_height}]
+set die_height [expr {[snap_up [expr {$stack_y + $stack_height + $north_band - $margin_y}] $site_height] + 2 * $margin_y}]
+
+# Each lane is centred on its stack, on a row boundary
+set lane_y [expr {$margin_y + [snap_near [expr {$stack_y + ($stack_height - $lane_height) / 2 - $margin_y}] $site_height]}]
+
+puts [format "top: die %.2f x %.2f um, stacks from y %.2f at a pitch of %.2f um (channels %.2f um)" \
+  $die_width $die_height $stack_y $stack_pitch $stack_channel]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+make_tracks
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+# Lanes
+foreach lane {0 1 2 3} {
+  set inst [[ord::get_db_block] findInst u_lane$lane]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne "lpa_lane"} {
+    error "no lane instance u_lane$lane"
+  }
+  place_macro -macro_name u_lane$lane -location [list $lane_x($lane) $lane_y] -orientation $lane_orient($lane) -exact
+}
+
+# Macro stacks
+set placed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} {
+    continue
+  }
+  if {![regexp {u_stack(\d)\.u_mem_(surf|slot0|slot1)\.u_sram\.u_macro$} [$inst getName] -> lane role]} {
+    error "macro [$inst getName] is in no stack"
+  }
+  set y [expr {$stack_y + [lsearch -exact $stack_roles $role] * $stack_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $stack_x($lane) $y] -orientation $stack_orient($lane) -exact
+  incr placed
+}
+if {$placed != 12} {
+  error "found $placed macros, not 12"
+}
+
+# Keep-outs
+# Rows end 5 um short of every macro and lane. Row pieces under 14 um would get no tap, so they go too.
+set halo 5.0
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+tapcell -distance 14 -tapcell_master $tap_master
+
+# The channel between the lanes of a pair is for wires. A soft blockage keeps logic out and lets repair buffers in.
+foreach {west east} {0 1 2 3} {
+  create_blockage -soft -region [list [expr {$lane_x($west) + $lane_width}] $lane_y $lane_x($east) [expr {$lane_y + $lane_height}]]
+}
+
+# Pins
+# Surface and pixel beats carry one lane's slice each, so each slice enters above its lane and leaves below it.
+# That keeps the slices' wires out of the bands' long horizontal runs.
+set north {}
+set south {}
+set east {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  switch -regexp -matchvar match $name {
+    {^surf_data\[(\d+)\]$} { lappend north_lane([expr {[lindex $match 1] / 32}]) $name }
+    {^pix_data\[(\d+)\]$}  { lappend south_lane([expr {[lindex $match 1] / 48}]) $name }
+    {^(clk|rst_n|frag_.*|surf_.*)$} { lappend north $name }
+    {^pix_}                   { lappend south $name }
+    default                   { lappend east $name }
+  }
+}
+foreach lane {0 1 2 3} {
+  set span [format "%.2f-%.2f" $lane_x($lane) [expr {$lane_x($lane) + $lane_width}]]
+  set_io_pin_constraint -pin_names $north_lane($lane) -region top:$span
+  set_io_pin_constraint -pin_names $south_lane($lane) -region bottom:$span
+}
+set_io_pin_constraint -pin_names $north -region top:*
+set_io_pin_constraint -pin_names $south -region bottom:*
+set_io_pin_constraint -pin_names $east -region right:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 \
+  -min_distance 1 -min_distance_in_tracks
+
+save_stage floorplan

@@ -1,0 +1,26 @@
+source flow/lpa_top/setup.tcl
+
+open_stage pdn
+
+# conb_1 beside some cells breaks the kit's npc.2 rule, so it keeps a site free on each side
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Global placement
+# The top's logic fills about a tenth of the free area. A modest density keeps each unit near the lane, macro
+# or pin that it serves instead of spreading it over the bands.
+global_placement -timing_driven -routability_driven -density 0.45
+
+# Repair and legalize
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+save_stage place

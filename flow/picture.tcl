@@ -1,0 +1,16 @@
+# Layout picture of a level's DEF
+
+set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+read_lef $cells/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef $cells/lef/sky130_fd_sc_hd.lef
+read_lef $cells/lef/sky130_ef_sc_hd.lef
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# About 2000 pixels along the longer side, without the supply grid
+set die [[ord::get_db_block] getDieArea]
+set longer [expr {max([$die dx], [$die dy])}]
+save_image -resolution [expr {[ord::dbu_to_microns $longer] / 2000.0}] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
