@@ -400,27 +400,31 @@ south.
 ============  ====================  ============================================
 Region        Size (um)             Contents
 ============  ====================  ============================================
-die           about 3,640 x 1,645   6.0 mm2, within the 7 mm2 limit
+die           3,339.14 x 1,648.32   5.50 mm2, within the 7 mm2 limit
 north band    full width x 160      distributor, sequencer input side,
                                     registers, BIST controller at the east end,
                                     read channel of the top macros
-macro stack   480 x 1,372.5         three macros with 90 um channels between
+macro stack   480 x 1,377.3         three macros with 92.4 um channels between
                                     them
-lane          about 340 x 1,372     one partition, 40 um from its stack
+lane          264.96 x 1,379.04     one partition, 40 um from its stack
 south band    full width x 110      output queue, pixel port registers, write
                                     channel of the bottom macros
 ============  ====================  ============================================
 
-The stack is three 397.5 um macros and two 90 um channels, and the height is
-160 + 1,372.5 + 110 = 1,642.5 um, rounded up. From west to east the columns are a
-40 um edge channel, stack 0, 40, lane 0, 30, lane 1, 40, stack 1, a 60 um middle
-channel, stack 2, 40, lane 2, 30, lane 3, 40, stack 3 and a 40 um edge channel,
-which adds up to 3,640 um. The plain channels between lanes 0 and 1 and between
-lanes 2 and 3 are 30 um, the most allowed.
+The stack is three 397.5 um macros and two 92.4 um channels, a pitch of 489.9 um.
+That puts every macro's top edge 0.8 um above a multiple of the 6.9 um routing
+grid, where the router reaches the pins, and the channels are a little wider than
+the 90 um first planned. With the bands the height is 1,648.32 um. From west to
+east the columns are a 40 um edge channel, stack 0, 40, lane 0, 29.44, lane 1, 40,
+stack 1, a 60 um middle channel, stack 2, 40, lane 2, 29.44, lane 3, 40, stack 3
+and a 40 um edge channel, 3,339.14 um in all. The plain channels between lanes 0
+and 1 and between lanes 2 and 3 are 29.44 um, within the 30 um limit.
 
-The lane outline is 0.47 mm2. At 60% utilization it holds 0.28 mm2 of cells, or
-about 13 um2 for each of the 21,000 cells, which suits a mix of flops and small
-gates in this library.
+The lane outline is sized from its synthesized cells with scan at 60%
+utilization: 264.96 x 1,379.04 um (0.365 mm2). Its height matches the stack, so
+that each macro's signals can enter at the height of its channels. The first
+estimate of about 340 um of width assumed 21,000 cells; synthesis gave about
+15,400 before buffering and scan (run S1 in the run record).
 
 At R0 the macro has ``dout1``, ``clk1`` and ``addr1[0]`` on its north edge,
 ``addr1[3:1]`` and ``csb1`` on its east edge, and ``addr1[7:4]``, ``din0``,

@@ -1,0 +1,27 @@
+==========
+Run record
+==========
+
+One row per run that decided something. Slacks are setup at ss_100C_1v60 in
+``func`` (hold at ff_n40C_1v95 where given), in ns, from the flow's own reports
+with the router's estimated or extracted parasitics as the stage allows. Cells
+and area count standard cells only, without the macros and the lane blocks.
+Each run has a short record in this folder.
+
+=====  =====  ==========  ==============  =======  ========  ======  ========  =====  =========  ===============
+Run    Level  Commit      Stage reached   WNS      TNS       Hold    Overflow  DRC    Cells      Record
+=====  =====  ==========  ==============  =======  ========  ======  ========  =====  =========  ===============
+S1     lane   bfcdd6c+    synthesis       -0.45    -6.44     n/a     n/a       n/a    15,423     synth_trial
+S1     top    bfcdd6c+    synthesis       -3.17    -60.44    n/a     n/a       n/a    14,159     synth_trial
+S2     lane   89f9a48     synthesis       -0.42    -3.65     n/a     n/a       n/a    15,333     synth_trial
+S2     top    89f9a48     synthesis       -0.41    -68.85    n/a     n/a       n/a    14,284     synth_trial
+P1     lane   S1 netlist  placement       +0.64    0.00      -0.01   n/a       n/a    see rec.   place_first
+P1     top    S1 netlist  placement       +1.29    0.00      n/a     n/a       n/a    see rec.   place_first
+R1     lane   S1 netlist  detailed route  +0.27    0.00      +0.05   6         0      see rec.   route_first
+R1     top    S1 netlist  detailed route  -3.76    see rec.  n/a     521       0      see rec.   route_first
+=====  =====  ==========  ==============  =======  ========  ======  ========  =====  =========  ===============
+
+Synthesis slacks are the synthesis tool's own figures with ideal clocks and
+wires estimated by fan-out, before any repair. ``bfcdd6c+`` marks RTL that was
+not yet committed when the run was made (the units were landed in the next
+commits without change to the paths shown).
