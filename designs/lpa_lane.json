@@ -12,9 +12,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.615, "target_ns": 9.615}
+    {
+      "port": "clk",
+      "period_ns": 9.615,
+      "target_ns": 9.615
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "lpa_tb",
     "files": [
@@ -32,18 +40,36 @@
       "rtl/lpa_mbist.sv",
       "rtl/lpa_top.sv",
       "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
+      "tb/lpa_tb_handshake.sv",
+      "tb/lpa_tb_ahb.sv",
       "tb/lpa_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload"],
-    "timescale": "1ns/1ps"
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps",
+    "data": [
+      "tests/cases"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/lpa_model.py",
   "macros": [],
   "platform": "sky130hd",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/lpa_lane.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/lpa_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -50,6 +50,8 @@
     "top": "lpa_tb",
     "files": [
       "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
+      "tb/lpa_tb_handshake.sv",
+      "tb/lpa_tb_ahb.sv",
       "tb/lpa_tb.sv"
     ],
     "inc": [],
@@ -58,7 +60,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=merge",
+      "+test=occlude",
+      "+test=tileend",
+      "+test=stalls",
+      "+test=bist",
+      "+test=ahb",
+      "+test=reset_main",
+      "+test=reset_bus",
+      "+test=reset_both +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps"
   },

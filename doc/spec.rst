@@ -573,6 +573,8 @@ full). Those cycles belong to the handover between phases, and with them counted
 no finite tile could reach 2000. It also prints
 ``FIGURE drain_cycles N``, from the first to the last quad transfer of a tile,
 both counted, with ``pix_ready`` high. This must be 256 at ``RESOLVE_CHANNELS`` =
-3. The BIST run prints ``FIGURE mbist_cycles N``, counted from the cycle the BIST
-select rises to the cycle BIST_DONE is set (the INIT after it is not counted),
-which must be at most 8,000.
+3. The BIST run prints ``FIGURE mbist_cycles N``, which must be at most 8,000. The
+testbench sees only the pins, so it counts from the fall of ``bist_done`` as the
+run starts (or from the ``bist_start`` edge for the first run after a reset) to
+its rise at the end. That includes the synchronizer and the one-cycle settle
+before the BIST select rises, and leaves out the INIT that follows.
