@@ -16,10 +16,11 @@ help:
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
+-include checks/checks.mk
 
 # CI: each check runs even if an earlier one failed, and the summary line counts them
-CI_CHECKS ?= model-test cases-check lock bench-signoff synth-lane synth-top equiv-lane equiv-top \
-	place-lane place-top early floorplan-check floorplan-check-selftest bist-fault xcheck
+CI_CHECKS ?= model-test cases-check bench-signoff synth-lane synth-top equiv-lane equiv-top \
+	place-lane place-top early floorplan-check floorplan-check-selftest bist-fault xcheck xcheck-bad
 
 test ci:
 	$(PYTHON) scripts/run_checks.py $(CI_CHECKS)
@@ -29,7 +30,7 @@ lock:
 
 # Testbench on the RTL with the sign-off command: lock, design, bench and mutants
 bench-signoff:
-	signoff run signoff/lpa_top.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/lpa_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/bench
 
 mutants-signoff:
 	signoff run signoff/lpa_top.toml --only mutants --out build/signoff/mutants
