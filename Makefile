@@ -48,3 +48,11 @@ signoff-lane:
 
 signoff-top:
 	signoff run signoff/lpa_top.toml --out build/signoff/lpa_top
+
+# Layout flow against CI's bar: slack, router DRC and antennas, unless pending
+flow-gate:
+	$(PYTHON) scripts/flow_gate.py lpa_lane lpa_top
+
+# The gate must fail on a report with negative slack and a DRC marker
+flow-gate-selftest:
+	! $(PYTHON) scripts/flow_gate.py lpa_lane --build tests/cases/flow_gate/bad --pending /dev/null
