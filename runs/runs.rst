@@ -19,6 +19,7 @@ P1     lane   S1 netlist  placement       +0.64    0.00      -0.01   n/a       n
 P1     top    S1 netlist  placement       +1.29    0.00      n/a     n/a       n/a    see rec.   place_first
 R1     lane   S1 netlist  detailed route  +0.27    0.00      +0.05   6         0      see rec.   route_first
 R1     top    S1 netlist  detailed route  -3.76    see rec.  n/a     521       0      see rec.   route_first
+B1     top    6636a32     RTL testbench   n/a      n/a       n/a     n/a       n/a    n/a        signoff_bench
 =====  =====  ==========  ==============  =======  ========  ======  ========  =====  =========  ===============
 
 Synthesis slacks are the synthesis tool's own figures with ideal clocks and

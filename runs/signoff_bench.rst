@@ -1,0 +1,45 @@
+====================================================
+Testbench, coverage and mutants through the sign-off
+====================================================
+
+Run B1 is the sign-off command's function group on the RTL of commit 6636a32
+(``--only lock,design,bench,mutants,coverage``, four cores). All ten testbench
+runs passed, coverage reached 99.1% of lines and 98.1% of branches, and the
+mutants met both bars.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  bench        15 of 15 items passed, 100 s
+    PASS  coverage     3 of 3 items passed, 146 s
+    PASS  mutants      2 of 2 items passed, 633 s
+    figures: bench_fragments_per_kcycle=2000 bench_drain_cycles=256 bench_cycles=6660 bench_mbist_cycles=5343
+
+==================  ==========  =============================
+Item                Result      Bar
+==================  ==========  =============================
+lines               99.07%      90% (852 of 860)
+branches            98.09%      90% (308 of 314)
+mutants, all        26 of 30    85% (1 more proved equivalent)
+mutants, control    19 of 20    70% (1 more proved equivalent)
+==================  ==========  =============================
+
+Five mutants survived and each needs a better test:
+
+::
+
+    survivor 6 (all): rtl/lpa_reg_bridge.sv:127: u_reg_bridge.reg_access is never reset
+    survivor 7 (all): rtl/lpa_distributor.sv:119: u_distributor.end_pending is never reset
+    survivor 16 (all): rtl/lpa_reset_sync.sv:13: u_rst_sync.stage1 is never reset
+    survivor 18 (all): rtl/lpa_lane.sv:186: u_lane2.u_hazard.c_drain stuck at 1 in 'c_valid & c_drain', in the logic of u_lane2.u_resolve.drain_valid
+    survivor 97 (control): rtl/lpa_tile_sequencer.sv:228: u_sequencer.lane_surf_write is never reset
+
+Four are lost resets, which only a reset asserted while the register holds its
+other value can show. The bench's reset runs assert the resets at moments chosen
+for the bridge handshake and the tile flow, not for these registers.
+
+The lines left uncovered are listed in the run's ``coverage/uncovered.txt``; they
+include two lines of the lane's control and two of the memory wrapper's BIST
+compare. The testbench does not run ``test_mode`` or scan, and the
+``test_clk`` clock is never toggled, which the bench check notes.
