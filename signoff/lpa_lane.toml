@@ -39,7 +39,17 @@ input_ns = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 
 [[timing.port]]
+name = "mem_read_data*"
+modes = ["shift"]
+input_ns = [0.2, 10.0]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock trees, so that shift keeps its hold margin"

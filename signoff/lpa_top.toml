@@ -52,3 +52,8 @@ reason = "outside reset pins, asserted asynchronously and released through a res
 scheme = "synchroniser"
 from = ["bist_start"]
 reason = "outside pin, asynchronous to every clock"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock trees, so that shift keeps its hold margin"

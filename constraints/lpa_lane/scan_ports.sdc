@@ -9,3 +9,7 @@ set_input_delay {*}$test -max 10.0 $shift_in
 set_input_delay {*}$test -min 0.0 $shift_in
 set_output_delay {*}$test -max 10.0 [all_outputs]
 set_output_delay {*}$test -min 0.0 [all_outputs]
+
+# In shift the read data come from the top's shadow registers through the
+# wrapper's test mux, never sooner than a flop's clock-to-output after the edge.
+set_input_delay {*}$test -min 0.2 [get_ports mem_read_data*]
