@@ -36,8 +36,28 @@ Five mutants survived and each needs a better test:
     survivor 97 (control): rtl/lpa_tile_sequencer.sv:228: u_sequencer.lane_surf_write is never reset
 
 Four are lost resets, which only a reset asserted while the register holds its
-other value can show. The bench's reset runs assert the resets at moments chosen
-for the bridge handshake and the tile flow, not for these registers.
+other value can show. Each survivor was rebuilt by hand as a copy of the RTL and
+run through all ten testbench runs, with resets of minimum length placed where
+the register holds 1:
+
+- 6, 7 and 97 change no output under any reset that the specification allows.
+  Each of these flops is fed a 0 during reset from logic that is itself held in
+  reset, and everything that reads it is in reset as well, so it returns to 0 at
+  the first clock edge inside the reset. The reset synchronizer holds the main
+  domain in reset for at least two edges after any ``rst_n`` pulse.
+- 16 and 18 change only the length of INIT: from the release of ``rst_n`` to
+  ``surf_ready`` takes 269 clock edges on the RTL, 268 with mutant 16 (the domain
+  leaves reset one edge early) and 270 with mutant 18 (lane 2 runs INIT's clear
+  writes through its resolve unit, whose extra ``pix_valid`` pulses are ANDed
+  with the other lanes' and never reach a port). The specification does not fix
+  that latency, and a test of the RTL's present count would test its timing
+  rather than the specification, so no test was added.
+
+Two tests were added to the ``ahb`` run while looking for these: six transfers
+back to back with a word transfer queued behind each of three ERROR responses,
+and a DROP_CLEAR written while every lane drops fragments. Each catches a bug
+planted in a copy that the earlier bench missed. Run B2 (the same command with
+these tests) gave the same five survivors and the same bars.
 
 The lines left uncovered are listed in the run's ``coverage/uncovered.txt``; they
 include two lines of the lane's control and two of the memory wrapper's BIST

@@ -1389,6 +1389,131 @@ module lpa_tb;
     end
   endtask
 
+  // A tile for DROP_CLEAR against drops. Two strong lights fill 32 pixels of each lane, and then every beat
+  // of a stretch carries a weak light that lane 0 drops and one that lanes 1, 2 and 3 drop in turn. No
+  // fragment waits, because its pixel differs from the lane's last one, so the lanes drop in step and lane 0
+  // drops in every cycle of the stretch.
+  localparam int CLEAR_PIXELS = 32;
+  localparam int CLEAR_FILL_BEATS = 4 * CLEAR_PIXELS;
+  localparam int CLEAR_STRETCH = 96;
+  localparam logic [15:0] CLEAR_STRONG [2] = '{16'h4000, 16'h2000};
+
+  function automatic logic [9:0] clear_pixel(int lane, int index);
+    int quad;
+    quad = (QUADS / CLEAR_PIXELS) * index;
+    return 10'(32 * (2 * (quad / 16) + lane / 2) + 2 * (quad % 16) + lane % 2);
+  endfunction
+
+  task automatic build_clear_case();
+    logic [47:0] colour [2];
+    logic [191:0] quad_value;
+    logic [63:0] pixel_value;
+    int beat;
+    colour[0] = {16'h2000, 16'h4000, 16'h8000};
+    colour[1] = {16'hffff, 16'h3000, 16'h1000};
+    tiles_total = 1;
+    surf_total = QUADS;
+    pix_total = QUADS;
+    drops_total = 0;
+    frag_tile_start[0] = 0;
+    for (int quad = 0; quad < QUADS; quad++) begin
+      surf_beats[quad] = '0;
+    end
+
+    // Palette: classes 1 and 2 as above, class 3 white
+    palette_total = 3;
+    for (int index = 0; index < 2; index++) begin
+      palette_class[index] = 4'(index + 1);
+      palette_rg[index] = colour[index][31:0];
+      palette_b[index] = {16'h0, colour[index][47:32]};
+    end
+    palette_class[2] = 4'd3;
+    palette_rg[2] = 32'hffff_ffff;
+    palette_b[2] = 32'h0000_ffff;
+
+    // Both slots of every chosen pixel, two lanes a beat
+    beat = 0;
+    for (int light = 0; light < 2; light++) begin
+      for (int index = 0; index < CLEAR_PIXELS; index++) begin
+        for (int pair = 0; pair < 2; pair++) begin
+          for (int half = 0; half < 2; half++) begin
+            frag_beats[beat][64*half +: 64] = {2'b0, clear_pixel(2 * pair + half, index), 8'hff, 24'd0,
+                                               4'(light + 1), CLEAR_STRONG[light]};
+          end
+          frag_beats[beat][130:128] = 3'b011;
+          beat++;
+        end
+      end
+    end
+
+    // The stretch of weak lights, all dropped
+    for (int index = 0; index < CLEAR_STRETCH; index++) begin
+      frag_beats[beat][63:0] = {2'b0, clear_pixel(0, index % CLEAR_PIXELS), 8'h01, 24'd0, 4'd3, 16'h0010};
+      frag_beats[beat][127:64] = {2'b0, clear_pixel(1 + index % 3, (index / 3) % CLEAR_PIXELS), 8'h01, 24'd0, 4'd3,
+                                  16'h0010};
+      frag_beats[beat][130:128] = {index == CLEAR_STRETCH - 1, 2'b11};
+      beat++;
+    end
+    frag_total = beat;
+    frag_tile_start[1] = beat;
+    for (int index = 0; index < beat; index++) begin
+      frag_barrier[index] = 0;
+    end
+
+    // Resolved pixels: both strong lights over all eight samples, or nothing
+    for (int quad = 0; quad < QUADS; quad++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int channel = 0; channel < 3; channel++) begin
+          pixel_value = '0;
+          if (quad % (QUADS / CLEAR_PIXELS) == 0) begin
+            for (int light = 0; light < 2; light++) begin
+              pixel_value += 64'(colour[light][16*channel +: 16]) * 64'(CLEAR_STRONG[light]) * 8;
+            end
+            pixel_value = pixel_value >> 19;
+          end
+          quad_value[PIX_BITS*lane + CHANNEL_BITS*channel +: CHANNEL_BITS] =
+            (pixel_value > 64'hffff) ? 16'hffff : pixel_value[15:0];
+        end
+      end
+      pix_beats[quad] = {quad == QUADS - 1, quad_value};
+    end
+  endtask
+
+  // DROP_CLEAR is performed within the stretch, so a drop falls in its cycle. Every lane must then count
+  // the drops of the beats from one common beat on, and no other.
+  task automatic test_clear_against_drops();
+    logic [31:0] count [LANES];
+    int first_counted;
+    int expected;
+    clear_streams();
+    build_clear_case();
+    start_traffic();
+    wait (frag_sent >= CLEAR_FILL_BEATS + CLEAR_STRETCH / 3);
+    reg_write(REG_CTRL, 32'h2);
+    wait_traffic_done(20000, "DROP_CLEAR against drops");
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_read(REG_DROPS + 12'(4 * lane), count[lane]);
+    end
+    if (count[0] == 0 || count[0] >= CLEAR_STRETCH) begin
+      error($sformatf("DROP_CLEAR against drops: DROPS0 reads %0d of %0d, the clear was not performed among them",
+                      count[0], CLEAR_STRETCH));
+      return;
+    end
+    first_counted = CLEAR_STRETCH - int'(count[0]);
+    for (int lane = 1; lane < LANES; lane++) begin
+      expected = 0;
+      for (int index = first_counted; index < CLEAR_STRETCH; index++) begin
+        if (index % 3 == lane - 1) expected++;
+      end
+      if (count[lane] !== 32'(expected)) begin
+        error($sformatf("DROP_CLEAR against drops: DROPS%0d reads %0d, expected %0d from beat %0d on as in lane 0",
+                        lane, count[lane], expected, first_counted));
+      end
+    end
+    $display("DROP_CLEAR against drops: counted from beat %0d of %0d, DROPS0..3 %0d %0d %0d %0d", first_counted,
+             CLEAR_STRETCH, count[0], count[1], count[2], count[3]);
+  endtask
+
   task automatic test_palette_switch();
     localparam int SWITCH_CLASS = 5;
     int switch_write_quad;
@@ -1430,6 +1555,45 @@ module lpa_tb;
     end
     $display("palette switch: writes done at quad %0d, red, green and blue new from quads %0d, %0d and %0d",
              switch_write_quad, switch_quad[0], switch_quad[1], switch_quad[2]);
+  endtask
+
+  // Back to back, each transfer's address phase is on the bus while the one before it is answered, so the
+  // slave must take it in the second cycle of an ERROR. The failed writes aim at the words read after them.
+  task automatic pipelined_after_error();
+    localparam int COUNT = 6;
+    logic        is_write [COUNT] = '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
+    logic [2:0]  size [COUNT] = '{3'd1, 3'd2, 3'd0, 3'd2, 3'd3, 3'd2};
+    bit          blue [COUNT] = '{0, 0, 0, 0, 1, 1};
+    int          expected [COUNT] = '{ERROR, OKAY, ERROR, OKAY, ERROR, OKAY};
+    logic [31:0] value;
+    value = random_next(3);
+
+    u_ahb.acquire();
+    u_ahb.op_count = COUNT;
+    for (int index = 0; index < COUNT; index++) begin
+      u_ahb.op_write[index] = is_write[index];
+      u_ahb.op_addr[index] = palette_address(9, blue[index]);
+      u_ahb.op_size[index] = size[index];
+      u_ahb.op_wdata[index] = (index == 1) ? value : ~value;
+      u_ahb.op_trans[index] = 2'b10;
+    end
+    u_ahb.execute();
+    for (int index = 0; index < COUNT; index++) begin
+      if (u_ahb.op_status[index] != expected[index]) begin
+        error($sformatf("transfer %0d of a sequence with ERRORs got status %0d, expected %0d", index,
+                        u_ahb.op_status[index], expected[index]));
+      end
+    end
+    if (u_ahb.op_rdata[3] !== value) begin
+      error($sformatf("read behind an ERROR gave 0x%08x after writing 0x%08x", u_ahb.op_rdata[3], value));
+    end
+    if (u_ahb.op_rdata[5] !== palette_model[19]) begin
+      error($sformatf("read behind a failed write gave 0x%08x, expected 0x%08x", u_ahb.op_rdata[5],
+                      palette_model[19]));
+    end
+    palette_model[18] = value;
+    u_ahb.release_bus();
+    check_palette_model("palette after transfers behind ERRORs");
   endtask
 
   task automatic test_ahb();
@@ -1534,6 +1698,9 @@ module lpa_tb;
     end
     check_palette_model("palette after other sizes");
 
+    // Transfers behind ERROR responses
+    pipelined_after_error();
+
     // Traffic, with the case's drop counts, then DROP_CLEAR
     start_traffic();
     wait_traffic_done(20000, "ahb traffic");
@@ -1563,6 +1730,7 @@ module lpa_tb;
     wait_phase(PHASE_SURFACE, 2 * INIT_CYCLES, "after BIST");
 
     test_palette_switch();
+    test_clear_against_drops();
   endtask
 
   // A reset in each clk cycle of one register access
