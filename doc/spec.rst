@@ -383,8 +383,16 @@ through all four lanes (lane pins ``scan_in[k]`` and ``scan_out[k]``), with
 lengths within 10% of each other. We split every level's flops into sixteen equal
 segments, so the chains match by construction. In shift ``test_clk`` drives the
 ``hclk`` tree (about 0.45 ns at ff) and the ``clk`` tree (at least 1.6 ns at ff).
-Each chain keeps its ``hclk`` flops together, and a lockup latch sits at its one
-hop between the trees.
+Chain k runs from ``scan_in[k]`` through 6 or 7 ``hclk`` flops, a run of top
+``clk`` flops, lanes 0 to 3 in turn and a second run of top flops to
+``scan_out[k]``. Each lane holds 273 or 274 flops of every chain, and the top
+sizes its own runs to make up the lanes' differences, so every chain has 1,433
+or 1,434 flops. A lockup latch (open while its launching clock is low) sits at
+every hop between clock trees: from the ``hclk`` flops to the ``clk`` flops, in
+front of lane 0, and at the end of each lane's part of the chain. The lane's own
+tree adds about 1 ns (ff) to 2.5 ns (ss) behind its clock pin, far more than the
+hold margin, so the lane boundaries count as hops between trees. The lockups add
+no shift cycle.
 
 In ``test_mode`` both read ports of every macro are replaced by a 32-bit shadow
 scan register in the wrapper. It captures the XOR of the macro's inputs, which
