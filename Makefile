@@ -5,7 +5,7 @@ export PYTHON
 
 LEVELS := lpa_lane lpa_top
 
-.PHONY: help test ci signoff signoff-lane signoff-top early lock bench-signoff mutants-signoff
+.PHONY: handoff flow-gate flow-gate-selftest help test ci signoff signoff-lane signoff-top early lock bench-signoff mutants-signoff
 
 help:
 	@echo "make test      the CI checks (same as .ci/run)"
@@ -57,3 +57,14 @@ flow-gate:
 # The gate must fail on a report with negative slack and a DRC marker
 flow-gate-selftest:
 	! $(PYTHON) scripts/flow_gate.py lpa_lane --build tests/cases/flow_gate/bad --pending /dev/null
+
+# Hand-off views of both levels: GDS, the lane's LEF and Liberty, netlists,
+# parasitics and constraints, from the routed databases
+HANDOFF := build/handoff
+handoff: check-views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp build/lpa_top/final.gds build/lpa_lane/final.gds $(HANDOFF)/
+	cp build/lpa_lane/pnr/abstract/lpa_lane.lef build/lpa_lane/pnr/abstract/lpa_lane_*.lib $(HANDOFF)/
+	cp build/checks/route/lpa_top.v build/checks/route/lpa_lane.v build/checks/route/*.spef $(HANDOFF)/
+	cp build/lpa_top/synth/lpa_top.*.sdc build/lpa_lane/synth/lpa_lane.*.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)

@@ -132,7 +132,10 @@ the ``clk`` half sees the reset, or not at all.
 least four ``hclk`` edges, so the ``hclk`` half's synchronizer sees the reset at
 two edges in a row even if its first sample goes metastable. ``hresetn`` must be
 asserted for at least 5 ``hclk`` cycles (100 ns), which gives the ``clk`` half's
-synchronizer more than ten edges, for the same reason. Within its own domain each
+synchronizer more than ten edges, for the same reason. In ``test_mode`` both clocks are ``test_clk``,
+and ``rst_n`` must then last at least 10 ``test_clk`` cycles, because the two
+halves of the register bridge still see each other's reset through clocked
+synchronizers. Within its own domain each
 reset acts at once, since the flops are reset asynchronously.
 
 Data formats
