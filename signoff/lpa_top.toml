@@ -29,6 +29,13 @@ lef = "build/lpa_lane/pnr/abstract/lpa_lane.lef"
 gds = "build/lpa_lane/final.gds"
 lib = { slow = "build/lpa_lane/pnr/abstract/lpa_lane_ss_100C_1v60.lib", typical = "build/lpa_lane/pnr/abstract/lpa_lane_tt_025C_1v80.lib", fast = "build/lpa_lane/pnr/abstract/lpa_lane_ff_n40C_1v95.lib" }
 
+# Scan outputs outside shift carry nothing that is sampled, and are timed with
+# a budget like the data ports
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 4.0]
+
 # Scan ports in shift, on the test clock
 [[timing.port]]
 name = "*"

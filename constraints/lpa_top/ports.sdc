@@ -33,9 +33,14 @@ set_input_delay {*}$fabric -min 0.0 $ahb_in
 set_output_delay {*}$fabric -max 10.0 $ahb_out
 set_output_delay {*}$fabric -min 0.0 $ahb_out
 
-# BIST status and scan outputs
+# BIST status
 # bist_done and bist_fail are levels that the tester reads long after a run
-# ends, and scan_out shows the last register of each chain, which nothing
-# samples outside shift. Each is bounded to one main-clock period instead of
-# given a budget.
-set_max_delay -ignore_clock_latency -to [get_ports {bist_done bist_fail scan_out*}] $clk_period
+# ends, so each is bounded to one main-clock period instead of given a budget.
+set_max_delay -ignore_clock_latency -to [get_ports {bist_done bist_fail}] $clk_period
+
+# Scan outputs outside shift
+# Nothing samples scan_out in this mode. It gets a budget like the data ports
+# so that every chain end is timed, including those that end on a wrapper's
+# shadow register, which has no clock outside test mode.
+set_output_delay {*}$main -max 4.0 [get_ports scan_out*]
+set_output_delay {*}$main -min 0.0 [get_ports scan_out*]
