@@ -1,3 +1,4 @@
 # Place and route: the router's command line
+# FLOW_HOOKS points the flow at the pnr_*.tcl files here, which hold the settings that only this router takes.
 PNR_THREADS ?= 4
-PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
+PNR = FLOW_HOOKS=tools laypnr -threads $(PNR_THREADS) -no_splash -exit
