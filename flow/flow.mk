@@ -3,6 +3,7 @@
 # rewritten only when they differ, so make's dates follow content.
 
 include tools/pnr.mk
+-include flow/scan.mk
 
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
@@ -17,8 +18,9 @@ LANE_SDC ?= constraints/lpa_lane.func.sdc
 TOP_NETLIST ?= build/lpa_top/synth/lpa_top.v
 TOP_SDC ?= constraints/lpa_top.func.sdc
 
-# The top places the lane's abstract, taken from this lane stage
-LANE_ABSTRACT_STAGE ?= place
+# The top places the lane's abstract, taken from the routed lane, so that the top's tree balances against the
+# lane's own clock latency as routed
+LANE_ABSTRACT_STAGE ?= antenna
 LANE_ABSTRACT := build/lpa_lane/pnr/abstract
 LANE_LIBS := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(LANE_ABSTRACT)/lpa_lane_$(corner).lib)
 TOP_VIEWS := build/lpa_top/pnr/views
@@ -60,6 +62,28 @@ $(foreach level,lpa_lane lpa_top,$(eval $(call flow_stage,$(level),place,pdn)))
 $(foreach level,lpa_lane lpa_top,$(eval $(call flow_stage,$(level),cts,place)))
 $(foreach level,lpa_lane lpa_top,$(eval $(call flow_stage,$(level),route,cts)))
 $(foreach level,lpa_lane lpa_top,$(eval $(call flow_stage,$(level),eco,route)))
+$(foreach level,lpa_lane lpa_top,$(eval $(call flow_stage,$(level),antenna,route)))
+
+# Antenna check with the views that sign-off reads; the antenna stage adds diodes at the gates it lists
+ANTENNA_CHECK = openroad -no_splash -exit flow/antenna_check.tcl
+lpa_lane_antenna_lefs :=
+lpa_top_antenna_lefs := $(TOP_VIEWS)/$(SRAM).lef $(LANE_ABSTRACT)/lpa_lane.lef
+
+build/lpa_lane/pnr/reports/antenna_gates.txt build/lpa_top/pnr/reports/antenna_gates.txt: \
+	build/%/pnr/reports/antenna_gates.txt: build/%/pnr/route.odb flow/antenna_check.tcl
+	ANTENNA_LEFS="$($*_antenna_lefs)" ANTENNA_DEF=build/$*/pnr/route.def ANTENNA_OUT=$@ $(ANTENNA_CHECK)
+
+build/lpa_lane/pnr/antenna.inputs: build/lpa_lane/pnr/reports/antenna_gates.txt
+build/lpa_top/pnr/antenna.inputs: build/lpa_top/pnr/reports/antenna_gates.txt
+
+# Nothing may be left over once the diodes are in
+.PHONY: antenna-check
+antenna-check: build/lpa_lane/pnr/reports/final_antenna.txt build/lpa_top/pnr/reports/final_antenna.txt
+
+build/lpa_lane/pnr/reports/final_antenna.txt build/lpa_top/pnr/reports/final_antenna.txt: \
+	build/%/pnr/reports/final_antenna.txt: build/%/pnr/final.def flow/antenna_check.tcl
+	ANTENNA_LEFS="$($*_antenna_lefs)" ANTENNA_DEF=$< ANTENNA_OUT=$@ $(ANTENNA_CHECK)
+	@if [ -s $@ ]; then echo "antenna: gates over a limit in $<"; cat $@; exit 1; fi
 
 # Lane abstract, one session a corner, slow last because it also writes the LEF
 $(LANE_ABSTRACT)/lpa_lane.inputs: flow/lpa_lane/abstract.tcl flow/lpa_lane/setup.tcl $(FLOW_COMMON) $(lpa_lane_inputs) \
@@ -77,6 +101,36 @@ $(LANE_LIBS): $(LANE_ABSTRACT)/lpa_lane.lef ;
 
 .PHONY: abstract-lane
 abstract-lane: $(LANE_ABSTRACT)/lpa_lane.lef
+
+# Clock targets of the top, timed flat across the levels, after the tree and after routing
+build/lpa_top/pnr/reports/%_clock_targets.rpt: build/lpa_top/pnr/%.odb flow/lpa_top/clock_report.tcl flow/lpa_top/clock_targets.tcl
+	set -o pipefail; FLOW_REPORT_STAGE=$* $(lpa_top_env) $(PNR) flow/lpa_top/clock_report.tcl 2>&1 | tail -40
+
+.PHONY: clock-check
+clock-check: build/lpa_top/pnr/reports/cts_clock_targets.rpt build/lpa_top/pnr/reports/route_clock_targets.rpt
+
+# Final views of each level: the DEF of the last stage and the GDS streamed from it
+FINAL_STAGE ?= antenna
+KIT_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+GDS_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+GDS_CELLS := --lef $(KIT_VIEWS)/techlef/sky130_fd_sc_hd__nom.tlef --lef $(KIT_VIEWS)/lef/sky130_fd_sc_hd.lef \
+	--lef $(KIT_VIEWS)/lef/sky130_ef_sc_hd.lef --gds $(KIT_VIEWS)/gds/sky130_fd_sc_hd.gds
+
+build/lpa_lane/pnr/final.def build/lpa_top/pnr/final.def: build/%/pnr/final.def: build/%/pnr/$(FINAL_STAGE).odb
+	cp build/$*/pnr/$(FINAL_STAGE).def $@
+
+# The top's wires end on the lane's pins, so the lane's GDS draws them as metal too
+build/lpa_lane/final.gds: build/lpa_lane/pnr/final.def flow/gds.py
+	$(PYTHON) flow/gds.py $< $@ --map $(GDS_MAP) $(GDS_CELLS) --pin-copy
+
+build/lpa_top/final.gds: build/lpa_top/pnr/final.def flow/gds.py build/lpa_lane/final.gds
+	$(PYTHON) flow/gds.py $< $@ --map $(GDS_MAP) $(GDS_CELLS) \
+	  --lef $(TOP_VIEWS)/$(SRAM).lef --lef $(LANE_ABSTRACT)/lpa_lane.lef \
+	  --gds $(SRAM_KIT)/gds/$(SRAM).gds --gds build/lpa_lane/final.gds
+
+.PHONY: final-lane final-top
+final-lane: build/lpa_lane/pnr/final.def build/lpa_lane/final.gds abstract-lane
+final-top: build/lpa_top/pnr/final.def build/lpa_top/final.gds
 
 # Run-time copies of the SRAM views
 # Repair stops on the SRAM's 0.04 ns slew limit at its address and mask pins, which no cell meets, so the copy
@@ -101,8 +155,8 @@ build/lpa_top/pnr/%.png: build/lpa_top/pnr/%.odb
 	  openroad -no_splash -exit flow/picture.tcl
 
 .PHONY: picture-lane picture-top
-picture-lane: build/lpa_lane/pnr/place.png
-picture-top: build/lpa_top/pnr/place.png
+picture-lane: build/lpa_lane/pnr/place.png build/lpa_lane/pnr/route.png
+picture-top: build/lpa_top/pnr/place.png build/lpa_top/pnr/route.png
 
 # Floorplan and scan targets on the placed levels
 TOP_CHECK_VIEWS := --sram-lef $(TOP_VIEWS)/$(SRAM).lef --lane-lef $(LANE_ABSTRACT)/lpa_lane.lef

@@ -20,6 +20,19 @@ if {[info exists ::env(FLOW_CORNERS)]} {
   set flow_corners $::env(FLOW_CORNERS)
 }
 
+# The npc shapes of these cells stand at other heights than those of the cells around them, and where two
+# such shapes meet the kit's npc.2 rule breaks (conb_1 beside o21ai_0, and2_0 beside o21ai_0 or a decap). Each
+# keeps a free site on either side at every legalization.
+set npc_masters {
+  sky130_fd_sc_hd__conb_1
+  sky130_fd_sc_hd__and2_0
+  sky130_fd_sc_hd__or2_0
+  sky130_fd_sc_hd__o21ai_0
+  sky130_fd_sc_hd__o311ai_0
+  sky130_fd_sc_hd__a21boi_0
+  sky130_fd_sc_hd__a2111oi_0
+}
+
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 

@@ -11,19 +11,58 @@ proc snap_near {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
 
+# A step's settings for the installed router alone are kept with its make recipes, in pnr_STEP.tcl under
+# FLOW_HOOKS. Without them the flow runs on the plain commands.
+proc run_hook {step} {
+  if {[info exists ::env(FLOW_HOOKS)]} {
+    set hook $::env(FLOW_HOOKS)/pnr_$step.tcl
+    if {[file exists $hook]} {
+      uplevel #0 [list source $hook]
+    }
+  }
+}
+
 proc read_constraints {} {
   read_sdc $::sdc_file
   set_calibre_rc
 }
 
 proc open_stage {stage} {
-  if {$stage in {cts route eco}} {
+  if {$stage in {cts route antenna eco}} {
     set ::clock_tree_built 1
   }
   read_kit_timing $::block_libs
   read_db $::build_dir/$stage.odb
   set_routing_layers -signal $::routing_layers -clock $::clock_layers
   read_constraints
+}
+
+# The global router's congestion report lists every full gcell edge; those with more wires than tracks overflow
+proc check_overflow {report} {
+  if {![file exists $report]} {
+    return
+  }
+  set over 0
+  set edges 0
+  foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [exec cat $report]] {
+    if {$usage > $capacity} {
+      incr over [expr {$usage - $capacity}]
+      incr edges
+    }
+  }
+  if {$edges} {
+    error "global route overflows by $over tracks on $edges gcell edges, see $report"
+  }
+}
+
+# Latency and skew of each clock, one corner at a time; both include the early and late derates
+proc report_tree {file} {
+  close [open $file w]
+  foreach corner $::flow_corners {
+    report_clock_latency -scenes $corner >> $file
+    report_clock_skew -scenes $corner >> $file
+  }
+  puts [exec cat $file]
 }
 
 proc save_stage {stage} {

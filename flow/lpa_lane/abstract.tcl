@@ -35,12 +35,16 @@ set model_sdc $abstract_dir/$design.$corner.sdc
 set stream [open $model_sdc w]
 copy_constraints $sdc_file $stream
 close $stream
-if {$stage in {cts route eco}} {
+if {$stage in {cts route antenna eco}} {
   set ::clock_tree_built 1
 }
 read_sdc $model_sdc
 set_calibre_rc
-estimate_parasitics -placement
+if {$stage in {route antenna eco}} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -corner $corner -library_name ${design}_$corner_lib($corner) \
   $abstract_dir/${design}_$corner_lib($corner).lib

@@ -3,18 +3,19 @@ source flow/lpa_lane/setup.tcl
 open_stage place
 
 # Clock tree
+set tree_options {}
+run_hook cts
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  -sink_clustering_enable {*}$tree_options
+set_placement_padding -masters $npc_masters -left 1 -right 1
 detailed_placement
 
 # Port budgets count from the mean clock arrival, so the constraints are read again on the built tree
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-report_clock_latency > $build_dir/reports/cts_latency.rpt
-report_clock_skew >> $build_dir/reports/cts_latency.rpt
+report_tree $build_dir/reports/cts_latency.rpt
 
 # Repair
 repair_timing -setup

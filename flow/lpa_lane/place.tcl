@@ -2,11 +2,20 @@ source flow/lpa_lane/setup.tcl
 
 open_stage pdn
 
-# conb_1 beside some cells breaks the kit's npc.2 rule, so it keeps a site free on each side
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_masters -left 1 -right 1
 
 # Global placement
-global_placement -timing_driven -routability_driven -density 0.72
+global_placement -timing_driven -routability_driven -density 0.66
+
+# Scan chains are stitched by location once the cells have places
+if {[file exists flow/lpa_lane/stitch.tcl]} {
+  source flow/lpa_lane/stitch.tcl
+}
+
+# Port buffers
+# Sign-off wants a buffer at every port that switches, and a port's net kept short also keeps its antenna
+# ratio low, which the router's own check does not count against the pin.
+buffer_ports
 
 # Repair and legalize
 estimate_parasitics -placement

@@ -101,13 +101,111 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 tapcell -distance 14 -tapcell_master $tap_master
 
 # The channel between the lanes of a pair is for wires. A soft blockage keeps logic out and lets repair buffers in.
+set block [ord::get_db_block]
 foreach {west east} {0 1 2 3} {
   create_blockage -soft -region [list [expr {$lane_x($west) + $lane_width}] $lane_y $lane_x($east) [expr {$lane_y + $lane_height}]]
 }
 
+# Macro pin drivers at their pins
+# Each inverter goes to the free place nearest its pin, just outside the macro's halo, and stays there: only
+# a short wire keeps the pin's slew within 0.04 ns. Candidates are the sites of the rows a few steps around
+# the point beside the pin, taken by distance from it.
+set row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_boxes [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+}
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set site_dbu [ord::microns_to_dbu $site_width]
+set row_dbu [ord::microns_to_dbu $site_height]
+
+proc place_beside {inst x y} {
+  global row_boxes taken site_dbu row_dbu
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  foreach row $row_boxes {
+    lassign $row row_y row_low row_high orient
+    set dy [expr {abs($row_y + $row_dbu / 2 - $y)}]
+    if {$dy > 4 * $row_dbu || $row_high - $row_low < $width} {
+      continue
+    }
+    set near {}
+    if {[dict exists $taken $row_y]} {
+      foreach span [dict get $taken $row_y] {
+        if {[lindex $span 1] > $x - 60 * $site_dbu && [lindex $span 0] < $x + 60 * $site_dbu} {
+          lappend near $span
+        }
+      }
+    }
+    set start [expr {$row_low + round(($x - $width / 2 - $row_low) / double($site_dbu)) * $site_dbu}]
+    for {set step -40} {$step <= 40} {incr step} {
+      set low [expr {$start + $step * $site_dbu}]
+      set high [expr {$low + $width}]
+      if {$low < $row_low || $high > $row_high} {
+        continue
+      }
+      set cost [expr {$dy + abs($low + $width / 2 - $x)}]
+      if {$best ne "" && $cost >= [lindex $best 0]} {
+        continue
+      }
+      set free 1
+      foreach span $near {
+        if {$low < [lindex $span 1] && $high > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set best [list $cost $low $row_y $orient]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no place for [$inst getName] near [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+  }
+  lassign $best cost low row_y orient
+  $inst setOrient $orient
+  $inst setLocation $low $row_y
+  $inst setPlacementStatus FIRM
+  dict lappend taken $row_y [list $low [expr {$low + $width}]]
+}
+
+set halo_dbu [ord::microns_to_dbu $halo]
+foreach driver $pin_drivers {
+  set inst [$block findInst [get_full_name $driver]]
+  set pin ""
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $sram} {
+      set pin $iterm
+    }
+  }
+  set pin_box [$pin getBBox]
+  set macro_box [[$pin getInst] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set half [expr {[[$inst getMaster] getWidth] / 2}]
+  if {$y <= [$macro_box yMin] + $row_dbu} {
+    set y [expr {[$macro_box yMin] - $halo_dbu - $row_dbu / 2}]
+  } elseif {$y >= [$macro_box yMax] - $row_dbu} {
+    set y [expr {[$macro_box yMax] + $halo_dbu + $row_dbu / 2}]
+  } elseif {$x <= [$macro_box xMin] + $row_dbu} {
+    set x [expr {[$macro_box xMin] - $halo_dbu - $half}]
+  } else {
+    set x [expr {[$macro_box xMax] + $halo_dbu + $half}]
+  }
+  place_beside $inst $x $y
+}
+
 # Pins
 # Surface and pixel beats carry one lane's slice each, so each slice enters above its lane and leaves below it.
-# That keeps the slices' wires out of the bands' long horizontal runs.
+# That keeps the slices' wires out of the bands' long horizontal runs. The east pins stand beside the north band,
+# where the registers and the BIST controller are, because only met5 crosses the stacks and lanes.
 set north {}
 set south {}
 set east {}
@@ -116,7 +214,8 @@ foreach port [get_ports *] {
   switch -regexp -matchvar match $name {
     {^surf_data\[(\d+)\]$} { lappend north_lane([expr {[lindex $match 1] / 32}]) $name }
     {^pix_data\[(\d+)\]$}  { lappend south_lane([expr {[lindex $match 1] / 48}]) $name }
-    {^(clk|rst_n|frag_.*|surf_.*)$} { lappend north $name }
+    {^clk$}                   { }
+    {^(rst_n|frag_.*|surf_.*)$} { lappend north $name }
     {^pix_}                   { lappend south $name }
     default                   { lappend east $name }
   }
@@ -126,10 +225,22 @@ foreach lane {0 1 2 3} {
   set_io_pin_constraint -pin_names $north_lane($lane) -region top:$span
   set_io_pin_constraint -pin_names $south_lane($lane) -region bottom:$span
 }
+# The clock enters above the middle channel, half way between the two pairs of lanes, where the tree's trunk
+# starts
+set middle_x [expr {($stack_x(1) + $sram_width + $stack_x(2)) / 2}]
+set_io_pin_constraint -pin_names clk -region top:[format "%.2f-%.2f" [expr {$middle_x - 10}] [expr {$middle_x + 10}]]
 set_io_pin_constraint -pin_names $north -region top:*
 set_io_pin_constraint -pin_names $south -region bottom:*
-set_io_pin_constraint -pin_names $east -region right:*
+set stack_top [expr {$stack_y + $stack_height}]
+set_io_pin_constraint -pin_names $east -region right:[format "%.2f-%.2f" $stack_top [expr {$die_height - 20}]]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 \
   -min_distance 1 -min_distance_in_tracks
+
+# Clock root
+# The clock mux stands right below the clk pin, so that the port drives no long wire and the tree's root
+# starts above the middle channel. Left free, the placer pulled it towards test_clk on the east edge.
+set pin_box [[$block findBTerm clk] getBBox]
+place_beside [$block findInst u_clk_mux.u_cell] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+  [expr {[$pin_box yMin] - 2 * $row_dbu}]
 
 save_stage floorplan

@@ -2,13 +2,22 @@ source flow/lpa_top/setup.tcl
 
 open_stage pdn
 
-# conb_1 beside some cells breaks the kit's npc.2 rule, so it keeps a site free on each side
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_masters -left 1 -right 1
 
 # Global placement
 # The top's logic fills about a tenth of the free area. A modest density keeps each unit near the lane, macro
 # or pin that it serves instead of spreading it over the bands.
 global_placement -timing_driven -routability_driven -density 0.45
+
+# Scan chains are stitched by location once the cells have places
+if {[file exists flow/lpa_top/stitch.tcl]} {
+  source flow/lpa_top/stitch.tcl
+}
+
+# Port buffers
+# Sign-off wants a buffer at every port that switches, and a port's net kept short also keeps its antenna
+# ratio low, which the router's own check does not count against the pin.
+buffer_ports
 
 # Repair and legalize
 estimate_parasitics -placement

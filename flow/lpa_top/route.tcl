@@ -2,29 +2,33 @@ source flow/lpa_top/setup.tcl
 
 open_stage cts
 
-# Routing resources
-# The top's logic sits in the bands and channels. With 0.6 and 0.45 on met1 and met2 the south band overflowed
-# at global route.
-set_global_routing_layer_adjustment met1 0.4
-set_global_routing_layer_adjustment met2 0.3
-set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.15
-set_global_routing_layer_adjustment met5 0.1
+route_reserve
 
-# Global route and antennas
-global_route -congestion_report_file $build_dir/reports/congestion.rpt
+# Global route and repair on its wires
+# The router writes a congestion report only where edges are full, so old reports go first.
+file delete $build_dir/reports/congestion_first.rpt $build_dir/reports/congestion.rpt
+global_route -congestion_report_file $build_dir/reports/congestion_first.rpt -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+repair_design
+set_placement_padding -masters $npc_masters -left 1 -right 1
 detailed_placement
-global_route -start_incremental
-global_route -end_incremental
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement
+
+# Detailed routing starts only from a global route without overflow
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -allow_congestion
+check_overflow $build_dir/reports/congestion.rpt
+estimate_parasitics -global_routing
+# Diodes alone, with a wide margin: the router's load gates and repeaters for antennas come after the last slew repair and broke
+# the slew and capacitance limits. The antenna stage adds the diodes that its check still asks for.
+repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 75
 
 # Detailed route
 detailed_route -output_drc $build_dir/reports/route_drc.rpt
-filler_placement {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_*}
+# Fill cells alone: a decap cell beside and2_0 breaks the kit's npc.2 rule, because their npc shapes meet at
+# different heights.
+filler_placement sky130_fd_sc_hd__fill_*
 global_connect
 check_antennas -report_file $build_dir/reports/antennas.rpt
 

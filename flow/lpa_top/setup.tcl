@@ -34,3 +34,18 @@ set routing_layers met1-met5
 set clock_layers met3-met5
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
+
+# Routing resources
+# Over the lanes only met5 is free, so the wires between the bands and the stacks crowd the channels, above all
+# at their mouths beside the macro rows. The detailed router needs no reserve above met1 here: with 0.4, 0.3,
+# 0.2, 0.15 and 0.1 on met1 to met5 the channels overflowed by some 500 tracks at global route, with 0.4, 0.2,
+# 0.1 and 0.05 below met5 by some 150, with 0.2 or 0.15 on met1 alone by one here and there, and with these by
+# none. The tree step
+# routes with them too.
+proc route_reserve {} {
+  set_global_routing_layer_adjustment met1 0.1
+  set_global_routing_layer_adjustment met2 0.0
+  set_global_routing_layer_adjustment met3 0.0
+  set_global_routing_layer_adjustment met4 0.0
+  set_global_routing_layer_adjustment met5 0.0
+}
