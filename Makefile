@@ -20,7 +20,7 @@ help:
 
 # CI: each check runs even if an earlier one failed, and the summary line counts them
 CI_CHECKS ?= model-test cases-check bench-signoff synth-lane synth-top equiv-lane equiv-top \
-	place-lane place-top early floorplan-check floorplan-check-selftest bist-fault xcheck xcheck-bad \
+	place-lane place-top final-lane final-top flow-gate early floorplan-check floorplan-check-selftest bist-fault xcheck xcheck-bad \
 	scan-check scan-check-selftest scan-shift scan-shift-selftest flow-gate-selftest
 
 test ci:
@@ -41,14 +41,17 @@ early:
 	signoff run signoff/lpa_lane.toml --early build/lpa_lane/pnr/place.def --out build/signoff/lpa_lane.early
 	signoff run signoff/lpa_top.toml --early build/lpa_top/pnr/place.def --out build/signoff/lpa_top.early
 
-# Whole sign-off, lane first
+# Whole sign-off, lane first, then the project's own checks on the sign-off
+# run's netlists and parasitics and the scan checks on the routed layouts
 signoff: signoff-lane signoff-top
+	$(MAKE) checks CHECK_STAGE=signoff
+	$(MAKE) scan-check scan-shift SCAN_STAGE=route
 
-signoff-lane:
-	signoff run signoff/lpa_lane.toml --out build/signoff/lpa_lane
+signoff-lane: final-lane
+	signoff run signoff/lpa_lane.toml -j 4 --out build/signoff/lpa_lane
 
-signoff-top:
-	signoff run signoff/lpa_top.toml --out build/signoff/lpa_top
+signoff-top: final-top
+	signoff run signoff/lpa_top.toml -j 8 --out build/signoff/lpa_top
 
 # Layout flow against CI's bar: slack, router DRC and antennas, unless pending
 flow-gate:

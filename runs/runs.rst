@@ -20,9 +20,15 @@ P1     top    S1 netlist  placement       +1.29    0.00      n/a     n/a       n
 R1     lane   S1 netlist  detailed route  +0.27    0.00      +0.05   6         0      see rec.   route_first
 R1     top    S1 netlist  detailed route  -3.76    see rec.  n/a     521       0      see rec.   route_first
 B1     top    6636a32     RTL testbench   n/a      n/a       n/a     n/a       n/a    n/a        signoff_bench
+L1     lane   89f9a48+    sign-off        -2.917   see rec.  -0.129  n/a       9      see rec.   signoff_lane
+L2     lane   see rec.    sign-off        met      0.00      met     n/a       0      see rec.   signoff_lane
+L3     lane   see rec.    sign-off PASS   +0.336   0.00      +0.080  n/a       0      236,400    signoff_lane
+T1     top    see rec.    antenna repair  -1.23    -25.62    -0.94   0         0      see rec.   clock_top
 =====  =====  ==========  ==============  =======  ========  ======  ========  =====  =========  ===============
 
-Synthesis slacks are the synthesis tool's own figures with ideal clocks and
+Runs L2, L3 and T1 used the flow committed as 9659162 (the lane closure and
+the designed top tree); the area of L3 is the sign-off's cell area
+in um2. Synthesis slacks are the synthesis tool's own figures with ideal clocks and
 wires estimated by fan-out, before any repair. ``bfcdd6c+`` marks RTL that was
 not yet committed when the run was made (the units were landed in the next
 commits without change to the paths shown).

@@ -10,7 +10,7 @@ import pathlib
 import re
 import sys
 
-STAGES = ["eco", "route", "cts", "place"]
+STAGES = ["eco", "antenna", "route", "cts", "place"]
 
 
 def pending_keys(path):
@@ -63,9 +63,14 @@ def judge(level, build, pending):
         misses.append(("setup", f"{level} setup {setup:+.3f} ns at {stage}"))
     if hold < 0:
         misses.append(("hold", f"{level} hold {hold:+.3f} ns at {stage}"))
-    if stage in ("route", "eco"):
+    if stage in ("route", "antenna", "eco"):
         drc = markers(reports / "route_drc.rpt")
+        if (reports / "antenna_drc.rpt").exists():
+            drc += markers(reports / "antenna_drc.rpt")
         antennas = antenna_count(reports / "antennas.rpt")
+        final = reports / "final_antenna.txt"
+        if final.exists():
+            antennas = max(antennas, sum(1 for line in final.read_text().splitlines() if line.strip()))
         lines.append(f"{level} {stage}: {drc} router DRC markers, {antennas} antenna violations")
         if drc:
             misses.append(("drc", f"{level} {drc} router DRC markers"))

@@ -11,27 +11,33 @@ registers and memory BIST.
 
 ![Top level after placement (run P1)](runs/pictures/lpa_top_small.png)
 
-**Status: not signed off.** Both levels are placed at full size; the clock trees,
-routing, scan stitching and the sign-off runs are in progress. Every miss stands
-in `signoff/pending` or in the table below.
+The lane after routing is in `runs/pictures/lpa_lane_route.png`.
+
+**Status: not signed off.** The lane partition `lpa_lane` has passed a whole
+sign-off run (SIGNOFF PASS, run L3). The top level is routed but misses timing,
+antenna and its own checks, and has had no whole sign-off run, so the block as a
+whole is not signed off. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock | 104 MHz (9.615 ns) | placed WNS +0.64 ns (lane), +1.29 ns (top), ideal clocks | P1, d57b648 |
-| Fragment rate | 2 fragments a cycle | 2000 fragments per kcycle | testbench `test=workload`, 6636a32 |
-| Drain | 256 cycles a tile | 256 cycles | testbench `test=workload`, 6636a32 |
-| MBIST | within 8,000 cycles, all 12 macros | 5,342 cycles, every macro passes | testbench `test=bist`, 6636a32 |
-| Size | about 104,000 cells | 75,725 synthesized (before buffering and scan) | S1 |
+| Main clock | 104 MHz (9.615 ns) | lane: met at every corner in every mode (+0.336 ns setup, +0.080 ns hold); top: routed setup WNS -1.23 ns, hold -0.94 ns (router's extraction); flat across both levels: func -1.008 ns setup at ss | L3, T1 |
+| Fragment rate | 2 fragments a cycle | 2000 fragments per kcycle | B1 (testbench `test=workload`) |
+| Drain | 256 cycles a tile | 256 cycles | B1 |
+| MBIST | within 8,000 cycles, all 12 macros, both ports | 5,343 cycles, every macro passes; a stuck cell sets exactly its macro's flag | B1, `make bist-fault` |
+| Size | about 104,000 cells | 75,725 synthesized at `RESOLVE_CHANNELS` = 3, before buffering and scan | S1 |
 | Outline | within 7 mm2, a rectangle | 3,339.14 x 1,648.32 um, 5.50 mm2 | P1 |
 | Partition utilization | 60% | 63.5% placed | P1 |
 | Channels between partitions | at most 30 um | 29.44 um | P1 |
-| Clock insertion, skew | at most 6.8 ns, 0.7 ns | open: 14.9 ns to the macros with the stock tree | R1 |
-| SRAM path slack | 5% (0.48 ns) in func | not measured yet | |
-| Static IR drop | 3% per rail (2% top, 1% lane) | not measured yet | |
-| Scan | chains within 10%, through all lanes | not stitched yet | |
-| Sign-off | SIGNOFF PASS at every level | not run yet | |
+| Clock insertion | at most 6.8 ns | 5.40 ns at ss (lanes 4.93 ns, 2.69 ns of it inside) | T1 |
+| Clock skew | within 0.7 ns | 0.746 ns at ss, 0.227 ns at ff | T1 |
+| SRAM path slack | 0.48 ns in func | read 0.607 ns, write 4.35 ns at worst (estimates, typical-only macro view) | T1 |
+| SRAM pin slew | 0.04 ns (macro's limit) | 0.18 to 0.21 ns on 192 of 240 address pins | T1 |
+| Static IR drop | 1% in a lane, 2% at the top | lane passes; top not run | L3 |
+| Scan | chains within 10%, through all lanes | 16 chains of 1,433 or 1,434 flops, each through all four lanes; shift simulation passes on every chain | `make scan-shift` |
+| Coverage, mutants | 90%; 85% and 70% caught | 99.1% lines, 98.1% branches; 26 of 30 and 19 of 20 | B1 |
+| Sign-off | SIGNOFF PASS at every level | lane PASS; top not run | L3 |
 
 The runs are in `runs/runs.rst`, each with a short record beside it.
 
@@ -43,9 +49,14 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the reference model's tests, the testbench with mutants through the
 sign-off command, synthesis and equivalence of both levels, the layout flow of
-both levels, the early constraint checks, the floorplan check and the project's
-own tests (BIST fault detection, the four-state reset check), and prints
-`N passed, N failed`.
+both levels through routing and GDS with a gate on its slack, DRC and antenna
+figures, the early constraint checks, the floorplan and scan-chain checks, the
+scan shift simulation and the project's own tests (BIST fault detection, the
+four-state reset check), and prints `N passed, N failed`. The equivalence proof
+covers the synthesized netlists, not yet the routed ones.
+
+`make checks` runs the project's checks across both levels (flat timing,
+clock tree, SRAM paths) on the routed databases; they are not in CI yet.
 
 `make signoff` rebuilds every level from a clean checkout and runs the whole
 sign-off, lane first. Other targets: `make bench`, `make synth-lane`,
