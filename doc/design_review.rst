@@ -9,8 +9,7 @@ that they could show, each with its failing case, and the plan was fixed for eve
 finding below.
 
 The DR rows come from that review. The SR rows come from a second review of the
-same kind, of the decisions taken after it. A test marked planned is not built
-yet.
+same kind, of the decisions taken after it. A row marked open is listed among the pending items.
 
 =====  ==============================================  ========  ==========================================  ==============================
 ID     Failing case                                    Severity  Fix, or reason for none                     Covered by
@@ -37,16 +36,16 @@ DR-4   Lane queues of 8 entries, with occupancy seen   medium    The lane queue 
 DR-5   The macro has pins on its north, south and      high      Stacks are R0 west of their lane and MY     the floorplan check of
        west edges, and the first floorplan had                   east of it, with 90 um channels between     orientation and channels, and
        channels only between macros. The clock also              macros, 40 um edge and 60 um middle         the first global route's
-       reaches 24 macro pins, not 12.                            channels, and a die of about 3,640 x 1,645  congestion map (planned)
+       reaches 24 macro pins, not 12.                            channels, and a die of about 3,640 x 1,645  congestion map (runs P1 and R1)
                                                                  um. Insertion and skew cover all 24 pins.
 DR-6   A mux2_4 at a 6.9 fF macro pin gives 0.065 to   medium    An inv_16 drives each pin, behind an        sign-off electrical check at
        0.093 ns at ss against the 0.04 ns limit, so              inverting mux. A pin that still misses is   the top, and the SRAM path
-       all 240 addr0, addr1 and wmask0 pins fail.                listed with its measured slew.              script's slew report (planned)
+       all 240 addr0, addr1 and wmask0 pins fail.                listed with its measured slew.              script's slew report; 192 pins still miss (run T1), listed as pending
 DR-7   Output delays counted from the clk pin, with    medium    Port budgets count from the mean clock      early sign-off run, and the
        port registers clocked at 6.1 ns, make                    arrival at the port registers in every      sign-off sdc and slack checks
        pix_data miss by 1.74 ns and surf_ready by                constraint file.                            in func and mbist
        2.74 ns.
-DR-8   rst_n alone after a write left the hclk half's  high      Each bridge half is reset by both resets,   testbench run test=resets
+DR-8   rst_n alone after a write left the hclk half's  high      Each bridge half is reset by both resets,   testbench runs test=reset_main, test=reset_bus and test=reset_both
        request toggle set, so the write (a BIST                  the held address and data have no reset,
        start, say) was performed again. With a level             accesses get ERROR until both halves are
        handshake, hresetn alone could write a zero or            idle, and each reset has a minimum length.
@@ -62,27 +61,27 @@ DR-10  func fixed the BIST select at 0 and mbist at    medium    mbist leaves th
        the first write and a good macro fails.                                                               passing)
 DR-11  The macro has a typical Liberty only, and ss    high      The macro arcs are derated late at ss and   the SRAM path script on the
        cells are about 1.95 times slower, so the read            early at ff, SRAM figures are marked as     routed top, flat across both
-       looks about 0.46 ns better than it is. No arc             estimates, and read capture flops are       levels (planned)
+       looks about 0.46 ns better than it is. No arc             estimates, and read capture flops are       levels: read slack 0.607 ns, offsets at most 0.094 ns (run T1)
        covers dout1 going invalid, so a capture flop             clocked at most 0.2 ns after clk1.
        clocked 0.7 ns late at ff captures bad data
        with hold reported clean.
 DR-12  Fragments to one pixel at issue distance 5 put  medium    The lane holds csb1 high in that cycle.     testbench assertion on the
        a port 0 write and a port 1 read of one word                                                          macro pins, and testbench run
-       at one edge, which the macro leaves undefined.                                                        test=distance
+       at one edge, which the macro leaves undefined.                                                        test=merge (distances 1 to 10)
 DR-13  In shift the hclk tree (about 0.45 ns at ff)    medium    Each chain keeps its hclk flops together,   sign-off slack check in mode
        and the clk tree (at least 1.6 ns) are far                with a lockup latch at the hop between the  shift at ff, and the scan
        apart, and a hop from an hclk flop to a clk               trees.                                      shift simulation through every
-       flop misses hold by about 0.9 ns.                                                                     chain (planned)
+       flop misses hold by about 0.9 ns.                                                                     chain, which passes; lane shift slack passes (run L3), top not run yet
 SR-1   A BIST start taken after pix_last could         high      A tile is open from its first accepted      testbench run test=bist
        destroy the next tile's surface, whose beats              surface beat until its pix_last, and a
        were accepted before pix_last.                            start is taken only when no tile is open.
-SR-2   A scan capture cycle clocks both unbalanced     medium    A capture mode is added and timed at both   planned
+SR-2   A scan capture cycle clocks both unbalanced     medium    A capture mode is added and timed at both   open, listed as pending
        trees, and no mode timed it.                              corners. The fix of the crossing paths is
                                                                  still open.
 SR-3   A completely hidden light brightened a visible  medium    A fragment whose mask is empty after        testbench run test=occlude
        light of the same class, because its intensity            occlusion is discarded, which supersedes
        was merged.                                               DR-2's rule for that case.
-SR-4   The read-data hold rule named only clk1, so     medium    The rule applies per port at each corner:   the SRAM path script (planned)
+SR-4   The read-data hold rule named only clk1, so     medium    The rule applies per port at each corner:   the SRAM path script at ss and ff: worst offset 0.094 ns (run T1)
        the port 0 captures for BIST were unprotected.            port 0 capture flops within 0.2 ns after
                                                                  clk0, port 1 within 0.2 ns after clk1.
 =====  ==============================================  ========  ==========================================  ==============================
