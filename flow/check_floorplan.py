@@ -166,13 +166,28 @@ def check_lane(design, setup):
     verdict(abs(utilization - LANE_UTILIZATION) <= LANE_UTILIZATION_TOLERANCE, "lane utilization",
             f"{utilization:.1f}% (target {LANE_UTILIZATION:.0f} +- {LANE_UTILIZATION_TOLERANCE:.0f})")
 
+    # The surface macro's read data leave by the north edge and slot 1's write side by the south edge, both
+    # within 50 um of the memory corner
+    def bit(name):
+        match = re.match(r"\w+\[(\d+)\]$", name)
+        return int(match.group(1)) if match else None
+
     def side(name):
+        if name.startswith("mem_read_data") and bit(name) < 32:
+            return "north"
+        if name.startswith("mem_write_data") and bit(name) >= 64 or name == "mem_write_enable[2]":
+            return "south"
         if name.startswith("mem_"):
             return "west"
         if name.startswith("pix_") or name == "drop":
             return "south"
         return "north"
     check_pin_sides(design, side)
+    x0 = design["die"][0]
+    corner = [name for name, (x, y) in design["pins"].items()
+              if pin_edge(design, x, y) in ("north", "south") and name.startswith("mem_")]
+    far = [name for name in corner if design["pins"][name][0] - x0 > 50]
+    verdict(corner and not far, "memory corner", f"{len(corner)} pins within 50 um" if not far else ", ".join(far[:8]))
 
     # Memory pins stand at their own macro's height: slot 1 at the bottom, slot 0, then the surface macro
     def mean_y(bus, low, high):

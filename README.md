@@ -49,8 +49,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the reference model's tests, the testbench with mutants through the
 sign-off command, synthesis and equivalence of both levels, the layout flow of
-both levels through routing and GDS with a gate on its slack, DRC and antenna
-figures, the early constraint checks, the floorplan and scan-chain checks, the
+the lane through routing and GDS and the top through placement, with a gate on
+the slack, DRC and antenna figures of each level's last stage, the early constraint checks, the floorplan and scan-chain checks, the
 scan shift simulation and the project's own tests (BIST fault detection, the
 four-state reset check), and prints `N passed, N failed`. The equivalence proof
 covers the synthesized netlists, not yet the routed ones.
