@@ -27,10 +27,10 @@ TOP_VIEWS := build/lpa_top/pnr/views
 
 lpa_lane_short := lane
 lpa_lane_env := FLOW_NETLIST=$(LANE_NETLIST) FLOW_SDC=$(LANE_SDC)
-lpa_lane_inputs := $(LANE_NETLIST) $(LANE_SDC) $(wildcard constraints/*.sdc constraints/lpa_lane/*.sdc)
+lpa_lane_inputs := $(LANE_NETLIST) $(LANE_SDC) $(wildcard constraints/lpa_lane.*.sdc constraints/lpa_lane/*.sdc constraints/derates.sdc constraints/drive.sdc)
 lpa_top_short := top
 lpa_top_env := FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC)
-lpa_top_inputs := $(TOP_NETLIST) $(TOP_SDC) $(wildcard constraints/*.sdc constraints/lpa_top/*.sdc) $(TOP_VIEWS)/$(SRAM).lef $(TOP_VIEWS)/$(SRAM).lib \
+lpa_top_inputs := $(TOP_NETLIST) $(TOP_SDC) $(wildcard constraints/lpa_top.*.sdc constraints/lpa_top/*.sdc constraints/derates.sdc constraints/drive.sdc) $(TOP_VIEWS)/$(SRAM).lef $(TOP_VIEWS)/$(SRAM).lib \
 	$(LANE_ABSTRACT)/lpa_lane.lef $(LANE_LIBS)
 
 .PHONY: FORCE
@@ -67,7 +67,8 @@ $(foreach level,lpa_lane lpa_top,$(eval $(call flow_stage,$(level),antenna,route
 # Antenna check with the views that sign-off reads; the antenna stage adds diodes at the gates it lists
 ANTENNA_CHECK = openroad -no_splash -exit flow/antenna_check.tcl
 lpa_lane_antenna_lefs :=
-lpa_top_antenna_lefs := $(TOP_VIEWS)/$(SRAM).lef $(LANE_ABSTRACT)/lpa_lane.lef
+# The kit's SRAM view, as sign-off reads it: the run-time copy's gate areas would count in the ratios
+lpa_top_antenna_lefs := $(SRAM_KIT)/lef/$(SRAM).lef $(LANE_ABSTRACT)/lpa_lane.lef
 
 build/lpa_lane/pnr/reports/antenna_gates.txt build/lpa_top/pnr/reports/antenna_gates.txt: \
 	build/%/pnr/reports/antenna_gates.txt: build/%/pnr/route.odb flow/antenna_check.tcl
@@ -126,7 +127,7 @@ build/lpa_lane/final.gds: build/lpa_lane/pnr/final.def flow/gds.py
 build/lpa_top/final.gds: build/lpa_top/pnr/final.def flow/gds.py build/lpa_lane/final.gds
 	$(PYTHON) flow/gds.py $< $@ --map $(GDS_MAP) $(GDS_CELLS) \
 	  --lef $(TOP_VIEWS)/$(SRAM).lef --lef $(LANE_ABSTRACT)/lpa_lane.lef \
-	  --gds $(SRAM_KIT)/gds/$(SRAM).gds --gds build/lpa_lane/final.gds
+	  --gds $(SRAM_KIT)/gds/$(SRAM).gds --gds build/lpa_lane/final.gds --block $(SRAM) --block lpa_lane
 
 .PHONY: final-lane final-top
 final-lane: build/lpa_lane/pnr/final.def build/lpa_lane/final.gds abstract-lane

@@ -14,6 +14,8 @@ def main():
     parser.add_argument("--map", required=True, help="the kit's LEF/DEF layer map")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then the cells' and macros'")
     parser.add_argument("--gds", action="append", default=[], help="layouts of the cells and macros")
+    parser.add_argument("--block", action="append", default=[],
+                        help="a macro whose DEF location is the lower left corner of its placed outline")
     parser.add_argument("--pin-copy", action="store_true",
                         help="also draw the top cell's pin shapes as metal, for a block that a higher level joins")
     args = parser.parse_args()
@@ -40,6 +42,14 @@ def main():
     if missing:
         sys.exit(f"gds: no layout for {len(missing)} cells, such as {missing[0]}")
 
+    # A ghost cell has no outline when the DEF is read, so a mirrored block (the lanes and stacks east of their
+    # partner) lands one width off. The DEF places the lower left corner of the outline at the location.
+    for inst in list(top.each_inst()):
+        if inst.cell.name in args.block:
+            box = inst.dbbox()
+            shift = db.DVector(inst.dcplx_trans.disp.x - box.left, inst.dcplx_trans.disp.y - box.bottom)
+            inst.transform(db.DTrans(shift))
+
     # Cells of the libraries that the design does not use
     used = set(top.called_cells()) | {top.cell_index()}
     for cell in list(layout.each_cell()):
@@ -55,7 +65,10 @@ def main():
             if info.datatype == 16 and 67 <= info.layer <= 72:
                 top.shapes(layout.layer(info.layer, 20)).insert(top.shapes(layout.layer(info)))
 
-    layout.write(args.out)
+    # No time stamps, so that the same DEF always streams to the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"gds: wrote {args.out}, top cell {top.name}, {len(used)} cells")
 
 

@@ -2,17 +2,17 @@
 # Each lane's flops are reached at its clock pin's arrival plus the lane's own latency from its timing view.
 # Arrivals are midway between early and late, as sign-off takes them, one corner at a time.
 
-# Rising-edge arrival at a pin: {early late}, or {} where the clock does not reach it
-proc rise_arrival {pin corner} {
+# Rising-edge arrival of a clock at a pin: {early late}, or {} where the clock does not reach it
+proc rise_arrival {pin corner {clock clk}} {
   with_output_to_variable text {report_arrival -scene $corner $pin}
-  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     return [list $early $late]
   }
   return {}
 }
 
-proc midpoint {pin corner} {
-  set times [rise_arrival $pin $corner]
+proc midpoint {pin corner {clock clk}} {
+  set times [rise_arrival $pin $corner $clock]
   if {$times eq ""} {
     return ""
   }

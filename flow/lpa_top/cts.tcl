@@ -27,7 +27,7 @@ proc new_buffer {name master x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   return $inst
@@ -215,9 +215,9 @@ proc lane_mean {inst} {
 }
 
 # Buffers in series ahead of an input pin until the probe pin has come later by about the gap
-proc pad {label iterm probe gap} {
+proc pad {label iterm probe gap {clock clk}} {
   set block [ord::get_db_block]
-  set start [midpoint $probe slow]
+  set start [midpoint $probe slow $clock]
   set step 0.3
   set added 0
   while {$gap > $step / 2} {
@@ -228,7 +228,7 @@ proc pad {label iterm probe gap} {
       -buffer_name ${label}_delay$added -net_name ${label}_delay$added]
     set iterm [[$block findInst [get_full_name $delay]] findITerm A]
     estimate_parasitics -placement
-    set now [midpoint $probe slow]
+    set now [midpoint $probe slow $clock]
     set step [expr {$now - $start}]
     set gap [expr {$gap - $step}]
     set start $now
@@ -267,6 +267,25 @@ foreach branch $branches {
   set added [pad [$branch getName] $input($branch) $probe($branch) [expr {$latest - $arrival($branch)}]]
   puts [format "tree: %-24s %.3f ns, %d buffers added" [$branch getName] $arrival($branch) $added]
 }
+
+# Fabric clock
+# In shift test_clk drives both trees, and the AHB-Lite port registers on the short fabric tree came some 3 ns
+# ahead of the main tree's mean, against 1.2 ns allowed, with hold misses on every hop from it into a main-clock
+# synchronizer. The fabric tree is delayed at its root to the main tree's mean arrival.
+set hclk_flops [flops_behind [output [$block findInst u_hclk_mux.u_cell]]]
+set hclk_root {}
+foreach iterm [[output [$block findInst u_hclk_mux.u_cell]] getITerms] {
+  if {![$iterm isOutputSignal]} {
+    set hclk_root $iterm
+  }
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
+set times [lmap pin $hclk_flops { midpoint $pin slow hclk }]
+set fabric_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+estimate_parasitics -placement
+set added [pad clktrunk_fabric $hclk_root [lindex $hclk_flops 0] [expr {$latest - $fabric_mean}] hclk]
+puts [format "tree: fabric clock %.3f ns against %.3f, %d buffers added" $fabric_mean $latest $added]
 
 # Macro taps
 # Each wrapper's capture flops sit behind its capture clock gate, two tree buffers further on, and the lane's
