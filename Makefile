@@ -61,6 +61,15 @@ flow-gate:
 flow-gate-selftest:
 	! $(PYTHON) scripts/flow_gate.py lpa_lane --build tests/cases/flow_gate/bad --pending /dev/null
 
+# Mode constraints for the hand-off, with the project's own pieces written in line
+INLINE_SDC := function put(file, line, words) { \
+	  while ((getline line < file) > 0) { \
+	    if (line ~ /^source constraints\//) { split(line, words, " "); put(words[2]) } else print line \
+	  } \
+	  close(file) \
+	} \
+	BEGIN { put(ARGV[1]); exit }
+
 # Hand-off views of both levels: GDS, the lane's LEF and Liberty, netlists,
 # parasitics and constraints, from the routed databases
 HANDOFF := build/handoff
@@ -69,5 +78,7 @@ handoff: check-views
 	cp build/lpa_top/final.gds build/lpa_lane/final.gds $(HANDOFF)/
 	cp build/lpa_lane/pnr/abstract/lpa_lane.lef build/lpa_lane/pnr/abstract/lpa_lane_*.lib $(HANDOFF)/
 	cp build/checks/route/lpa_top.v build/checks/route/lpa_lane.v build/checks/route/*.spef $(HANDOFF)/
-	cp build/lpa_top/synth/lpa_top.*.sdc build/lpa_lane/synth/lpa_lane.*.sdc $(HANDOFF)/
+	for sdc in constraints/lpa_top.*.sdc constraints/lpa_lane.*.sdc; do \
+	  awk '$(INLINE_SDC)' $$sdc > $(HANDOFF)/$${sdc#constraints/}; \
+	done
 	ls -l $(HANDOFF)
