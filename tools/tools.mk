@@ -34,28 +34,21 @@ SYNTH_ENV = SYNTH_CELLS_LIB=$(CELLS_LIB) SYNTH_SRAM_LIB=$(SRAM_LIB) SYNTH_TECH_L
 
 .PHONY: synth-lane synth-top equiv-lane equiv-top
 
-# Copies of the mode constraints for the flow, with the project's own pieces
-# written in line
-INLINE_SDC := function put(file, line, words) { \
-	  while ((getline line < file) > 0) { \
-	    if (line ~ /^source constraints\//) { split(line, words, " "); put(words[2]) } else print line \
-	  } \
-	  close(file) \
-	} \
-	BEGIN { put(ARGV[1]); exit }
-
 # Synthesis
+# Redone when the content of the script, the RTL or the constraints of the level changes (hash_inputs in the
+# layout flow's make file), not their dates.
 # $(1) level, $(2) its sources
 define synthesis
-build/$(1)/synth/$(1).v: tools/synth.tcl $(2) $$(wildcard constraints/*.sdc constraints/$(1)/*.sdc)
+build/$(1)/synth/$(1).inputs: tools/synth.tcl $(2) \
+	constraints/$(1).func.sdc $$(shell awk '/^source constraints\//{print $$$$2}' constraints/$(1).func.sdc) FORCE
+	$$(hash_inputs)
+
+build/$(1)/synth/$(1).v: build/$(1)/synth/$(1).inputs
 	@rm -rf build/$(1)/synth/stages $$@
 	@mkdir -p build/$(1)/synth
 	set -o pipefail; $$(SYNTH_ENV) SYNTH_LEVEL=$(1) SYNTH_OUT=build/$(1)/synth SYNTH_RTL="$(2)" \
 	  SYNTH_SDC=constraints/$(1).func.sdc SYNTH_LANE_LIB=$$(LANE_VIEW_LIB) \
 	  $$(SYNTH) tools/synth.tcl 2>&1 | tee build/$(1)/synth/synth.log
-	@for sdc in constraints/$(1).*.sdc; do \
-	  awk '$$(INLINE_SDC)' $$$$sdc > build/$(1)/synth/$$$${sdc#constraints/}; \
-	done
 endef
 
 $(eval $(call synthesis,lpa_lane,$(LANE_RTL)))
