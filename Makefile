@@ -50,8 +50,12 @@ signoff: signoff-lane signoff-top
 signoff-lane: final-lane
 	signoff run signoff/lpa_lane.toml -j 4 --out build/signoff/lpa_lane
 
-signoff-top: final-top
+signoff-top: final-top signoff/lpa_top.sources.toml
 	signoff run signoff/lpa_top.toml -j 8 --out build/signoff/lpa_top
+
+# Supply feed points of the top for the IR analysis, at the strap ends on the die edges
+signoff/lpa_top.sources.toml: build/lpa_top/pnr/final.def scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py $< $@
 
 # Layout flow against CI's bar: slack, router DRC and antennas, unless pending
 flow-gate:

@@ -89,12 +89,15 @@ wrapper muxes to the macro pins are timed there. The select rises one cycle befo
 the first BIST operation, which gives those arcs a full cycle.
 
 In a scan capture cycle ``test_clk`` clocks both the ``clk`` and the ``hclk``
-trees, which are far from balanced (about 0.45 ns against at least 1.6 ns at ff).
-The ``capture`` mode must therefore be timed at both corners, and every path that
-crosses between the two trees must meet hold in it. The lockup latches protect
-only the shift path. How the crossing paths are fixed in capture has not been
-chosen yet, and it stays listed as open until it has. The lane needs no capture
-mode, because it has one tree.
+trees, which are far from balanced unless the layout balances them (about 0.45 ns
+against at least 1.6 ns at ff). The ``capture`` mode is therefore timed at every
+corner, and every path that crosses between the two trees must meet hold in it.
+The lockup latches protect only the shift path. We fix the crossing paths in two
+steps. The ``hclk`` tree is delayed at its root to the mean arrival of the ``clk``
+tree, which leaves only the spread of the two trees, and the layout flow repairs
+hold on the remaining paths with ``test_clk`` on both trees. The bridge's crossing
+paths carry a bound of one ``clk`` period in functional modes, so the added delay
+costs nothing there. The lane needs no capture mode, because it has one tree.
 
 Resets
 ------

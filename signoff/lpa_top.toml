@@ -1,5 +1,5 @@
 # Top-level sign-off: what follows the implementation
-include = "signoff/lpa_top.limits.toml"
+include = ["signoff/lpa_top.limits.toml", "signoff/lpa_top.sources.toml"]
 design = "designs/lpa_top.json"
 
 [files]
@@ -7,9 +7,11 @@ synth = "build/lpa_top/synth/lpa_top.v"
 def = "build/lpa_top/pnr/final.def"
 gds = "build/lpa_top/final.gds"
 
+# The scan hops between the trees exist in the layout only, so their bounds are
+# a second file of the modes on clk and hclk
 [[mode]]
 name = "func"
-sdc = ["constraints/lpa_top.func.sdc"]
+sdc = ["constraints/lpa_top.func.sdc", "constraints/lpa_top/scan_hops.sdc"]
 
 [[mode]]
 name = "shift"
@@ -17,7 +19,18 @@ sdc = ["constraints/lpa_top.shift.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/lpa_top.mbist.sdc"]
+sdc = ["constraints/lpa_top.mbist.sdc", "constraints/lpa_top/scan_hops.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/lpa_top.capture.sdc"]
+
+# A capture cycle runs on the shift clock
+[[timing.clock]]
+name = "test_clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
@@ -36,18 +49,27 @@ name = "scan_out*"
 modes = ["func", "mbist"]
 output_ns = [0.0, 4.0]
 
-# Scan ports in shift, on the test clock
+# Tester pins in shift and capture, on the test clock
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "lpa_lane/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in the layout flow; the RTL ties scan_out low"
+reason = "scan chains are stitched in the layout flow, through each lane's scan_in pins, which the RTL ties low like scan_out; they matter only with scan_en at 1"
+
+# The AHB-Lite front end leaves reset with the pin, so that the first transfer
+# after the reset is answered
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_slave.*"]
+modes = ["func", "mbist"]
+reason = "AHB-Lite releases HRESETn on an HCLK edge with no transfer under way, so the slave's state and response flops keep their reset values across the release"
 
 [[crossing]]
 scheme = "reset"
@@ -64,3 +86,24 @@ reason = "outside pin, asynchronous to every clock"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clock trees, so that shift keeps its hold margin"
+
+# Register bridge between hclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request", "u_reg_bridge.hclk_up", "u_reg_bridge.acknowledge", "u_reg_bridge.clk_up"]
+reason = "request and acknowledge of the bridge's handshake, and each half's up flag, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.held_write", "u_reg_bridge.held_addr", "u_reg_bridge.held_wdata"]
+reason = "held from the request until the acknowledge, and taken only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.read_data"]
+reason = "held from the acknowledge until the next access, and taken only once the synchronized acknowledge is seen"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_addr[0]", "ahb_addr[1]", "ahb_trans[0]", "ahb_burst", "ahb_prot", "frag_data[62]", "frag_data[63]", "frag_data[126]", "frag_data[127]"]
+reason = "registers are whole words, the slave treats NONSEQ and SEQ alike and ignores burst and protection, and the two top bits of each fragment are padding"
