@@ -23,6 +23,7 @@ B1     top    6636a32     RTL testbench   n/a      n/a       n/a     n/a       n
 L1     lane   89f9a48+    sign-off        -2.917   see rec.  -0.129  n/a       9      see rec.   signoff_lane
 L2     lane   see rec.    sign-off        met      0.00      met     n/a       0      see rec.   signoff_lane
 L3     lane   see rec.    sign-off PASS   +0.336   0.00      +0.080  n/a       0      236,400    signoff_lane
+L4     lane   4610322     sign-off PASS   +0.342   0.00      +0.080  n/a       0      236,400    signoff_lane
 T1     top    see rec.    antenna repair  -1.23    -25.62    -0.94   0         0      see rec.   clock_top
 =====  =====  ==========  ==============  =======  ========  ======  ========  =====  =========  ===============
 

@@ -7,10 +7,10 @@ lpa_lane,core_area_um2,356367
 lpa_lane,die_area_um2,365390
 lpa_lane,excepted_endpoints,16
 lpa_lane,exceptions,4
-lpa_lane,hold_slack_ns,0.079565
+lpa_lane,hold_slack_ns,0.079677
 lpa_lane,period_ns,9.615
-lpa_lane,power_mw,23.8465
-lpa_lane,setup_slack_ns,0.336252
+lpa_lane,power_mw,23.8488
+lpa_lane,setup_slack_ns,0.342075
 lpa_lane,synth_cells,15333
 lpa_lane,timed_endpoints,18807
-lpa_lane,wire_length_um,800581
+lpa_lane,wire_length_um,800448

@@ -1,6 +1,6 @@
-=======================================
-Whole sign-off of the lane (L1, L2, L3)
-=======================================
+===========================================
+Whole sign-off of the lane (L1, L2, L3, L4)
+===========================================
 
 .. image:: pictures/lpa_lane_route.png
    :height: 600px
@@ -82,3 +82,27 @@ not applicable:
 The recorded figures are in ``runs/signoff.csv``. The lane's slack here is its
 own, against the port budgets; the top's flat timing across both levels does
 not pass yet and is listed in the pending items.
+
+L4
+==
+
+After L3 the lane's GDS was streamed again (the merge script had changed), and
+the top's ``levels`` check then refused it, because no run of the lane had judged
+that GDS. The GDS is now written without time stamps, so the same DEF gives the
+same bytes, and each level's flow depends only on its own constraints. L4 ran the
+whole sign-off again with ``--record`` on the lane's final DEF from the
+working build (its hash did not change when the flow's dependencies were
+narrowed) and its reproducible GDS, at 02:31 on commit 4610322:
+
+::
+
+    PASS  slack        36 of 36 items passed, 236 s
+    PASS  lvs          8 of 8 items passed, 602 s
+    PASS  drc          3 of 3 items passed, 652 s
+    PASS  ir           2 of 2 items passed, 851 s
+    PASS  mutants      2 of 2 items passed, 888 s
+    figures: ... cell_area_um2=2.364e+05 wire_length_um=8.0045e+05 power_mw=23.849 period_ns=9.615 setup_slack_ns=0.34208 hold_slack_ns=0.079677
+    SIGNOFF PASS lpa_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+The wire length and slack differ slightly from L3, because the lane was routed
+again by a later state of the flow between the two runs.
