@@ -57,6 +57,12 @@ signoff-top: final-top signoff/lpa_top.sources.toml
 signoff/lpa_top.sources.toml: build/lpa_top/pnr/final.def scripts/power_sources.py
 	$(PYTHON) scripts/power_sources.py $< $@
 
+# Outline and pin order of each level for the integration notes, from the routed DEFs
+.PHONY: pin-order
+pin-order: build/lpa_lane/pnr/final.def build/lpa_top/pnr/final.def
+	$(PYTHON) scripts/pin_order.py build/lpa_lane/pnr/final.def doc/lane_pins.rst --level lpa_lane
+	$(PYTHON) scripts/pin_order.py build/lpa_top/pnr/final.def doc/top_pins.rst --level lpa_top
+
 # Layout flow against CI's bar: slack, router DRC and antennas, unless pending
 flow-gate:
 	$(PYTHON) scripts/flow_gate.py lpa_lane lpa_top

@@ -80,7 +80,8 @@ Its pins are on three edges: the north edge (fragments, surface writes, phase
 control, palette, clock, reset, scan), the memory edge (each macro's signals at
 the height of that macro's channel, and the top macro's read data on the north
 edge) and the south edge (pixels, drop pulse, the bottom macro's write data).
-The pin order and coordinates are those of the delivered LEF.
+The pin order and coordinates are those of the delivered LEF, and are listed
+under the RTL freeze below.
 
 The lane's port budgets are derived in the specification from the top
 floorplan. The lane keeps 3.3 ns on every port path (2.3 ns on the half-cycle
@@ -102,3 +103,39 @@ memory BIST runs March C- on all twelve macros at once, started by the
 ``bist_start`` pin or the CTRL register, and takes about 5,300 cycles of
 ``clk``. ``bist_done`` and ``bist_fail`` give the result, and BIST_RESULT gives
 the fail flag of each macro over AHB-Lite.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 89f9a48, the last change to ``rtl/``. Any later
+change needs a reason from a report, a review or a failing test, and is made as
+an ECO if the layout has been handed off by then. The outline and the pin order
+below are fixed with it.
+
+The lane was sized from its synthesized cells with scan at 60% utilization of
+its core. After the clock tree, repair and antenna diodes its cells fill 66% of
+the core (236,400 of 356,367 um2, run L4). The top's outline follows from the
+stacks, the lanes and the channels between them, as the specification derives.
+
+=========  ==================================  ==================================
+Level      Die (um)                            Core, the extent of the rows (um)
+=========  ==================================  ==================================
+lpa_top    (0, 0) to (3,339.14, 1,648.32)      (2.76, 2.72) to (3,336.38, 1,645.60)
+lpa_lane   (0, 0) to (264.96, 1,379.04)        (2.76, 2.72) to (262.20, 1,376.32)
+=========  ==================================  ==================================
+
+The tables that follow give every signal pin of each level in order along its
+edge, north and south edges from west to east, east and west edges from south to
+north, with the runs of one bus joined. They are written from the routed DEF by
+``make pin-order``. Lanes 1 and 3 are placed mirrored, so their memory edge and
+the order of their north and south pins run the other way.
+
+Partition pins
+--------------
+
+.. include:: lane_pins.rst
+
+Block pins
+----------
+
+.. include:: top_pins.rst

@@ -452,6 +452,11 @@ The north band carries the top macro's read channel, the south band the bottom
 macro's write channel, and the edge and middle channels the port 0 address pins
 of the stacks beside them.
 
+The RTL is frozen at commit 89f9a48, and the outline above is fixed with it.
+The integration notes give both levels' die and core and every pin in its order
+along the edges. Later RTL changes need a reason from a report, a review or a
+failing test.
+
 Top-level pins are on the north, south and east edges, as the interface
 specification lists them. The lane's pins are on its north edge (fragments,
 surface, phase control, palette, clock, reset, scan), its memory edge (each
