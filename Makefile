@@ -20,7 +20,7 @@ help:
 
 # CI: each check runs even if an earlier one failed, and the summary line counts them
 CI_CHECKS ?= model-test cases-check bench-signoff synth-lane synth-top equiv-lane equiv-top \
-	place-lane place-top final-lane flow-gate early floorplan-check floorplan-check-selftest bist-fault xcheck xcheck-bad \
+	place-lane place-top final-lane equiv-route-lane equiv-route-selftest flow-gate early floorplan-check floorplan-check-selftest bist-fault xcheck xcheck-bad \
 	scan-check scan-check-selftest scan-shift scan-shift-selftest flow-gate-selftest
 
 test ci:
@@ -29,9 +29,9 @@ test ci:
 lock:
 	signoff lock
 
-# Testbench on the RTL with the sign-off command: lock, design, bench and mutants
+# Testbench on the RTL with the sign-off command: lock, design, bench, coverage and mutants
 bench-signoff:
-	signoff run signoff/lpa_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/bench
+	signoff run signoff/lpa_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench
 
 mutants-signoff:
 	signoff run signoff/lpa_top.toml --only mutants --out build/signoff/mutants
