@@ -7,3 +7,13 @@
 set scan_lockups [get_cells scan_lockup_hclk_*]
 set_max_delay -ignore_clock_latency -from $scan_lockups -to [get_clocks clk] $clk_period
 set_false_path -hold -from $scan_lockups -to [get_clocks clk]
+
+# Scan hops between the lanes
+# Each lane's chains end on a lockup latch that opens on the low phase, so a
+# hop from one lane's scan_out into the next lane's scan_in has half a clk
+# period, which the wire across the stacks does not fit. With scan_en held at
+# 0 a lane never reads its scan_in pins: the equivalence proof of the lane's
+# routed netlist leaves them free and finds every output and register equal to
+# the RTL, which ties them low. These paths are timed in shift and capture on
+# test_clk.
+set_false_path -to [get_pins u_lane*/scan_in*]
