@@ -8,22 +8,23 @@ def = "build/lpa_top/pnr/final.def"
 gds = "build/lpa_top/final.gds"
 
 # The scan hops between the trees exist in the layout only, so their bounds are
-# a second file of the modes on clk and hclk
+# a second file of the modes on clk and hclk. The slew limit that the listed
+# macro pins are held to is a file of every mode.
 [[mode]]
 name = "func"
-sdc = ["constraints/lpa_top.func.sdc", "constraints/lpa_top/scan_hops.sdc"]
+sdc = ["constraints/lpa_top.func.sdc", "constraints/lpa_top/scan_hops.sdc", "constraints/lpa_top/macro_pins.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/lpa_top.shift.sdc"]
+sdc = ["constraints/lpa_top.shift.sdc", "constraints/lpa_top/macro_pins.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/lpa_top.mbist.sdc", "constraints/lpa_top/scan_hops.sdc"]
+sdc = ["constraints/lpa_top.mbist.sdc", "constraints/lpa_top/scan_hops.sdc", "constraints/lpa_top/macro_pins.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/lpa_top.capture.sdc"]
+sdc = ["constraints/lpa_top.capture.sdc", "constraints/lpa_top/macro_pins.sdc"]
 
 # A capture cycle runs on the shift clock
 [[timing.clock]]
@@ -107,3 +108,8 @@ reason = "held from the acknowledge until the next access, and taken only once t
 what = "unread_input"
 names = ["ahb_addr[0]", "ahb_addr[1]", "ahb_trans[0]", "ahb_burst", "ahb_prot", "frag_data[62]", "frag_data[63]", "frag_data[126]", "frag_data[127]"]
 reason = "registers are whole words, the slave treats NONSEQ and SEQ alike and ignores burst and protection, and the two top bits of each fragment are padding"
+
+# Macro pins that no driver brings within the macro's own slew limit
+[[timing.macro_pin]]
+name = ["u_stack*.u_mem_*.u_sram.u_macro/addr0*", "u_stack*.u_mem_*.u_sram.u_macro/addr1*", "u_stack*.u_mem_*.u_sram.u_macro/wmask0*"]
+reason = "the macro's typical view limits these pins to 0.04 ns, the end of its characterized table, over which its setup and hold are flat; a 16x inverter beside each pin, fed by a buffer beside it, gives 0.044 to 0.049 ns at ss, at most 0.034 ns at tt and 0.028 ns at ff (run T3)"
