@@ -56,6 +56,17 @@ proc load_mode {mode} {
   check_annotation
   set ::SIGNOFF_MODE $mode
   read_sdc constraints/lpa_top.$mode.sdc
+  foreach extra [dict get $::mode_extras $mode] {
+    read_sdc $extra
+  }
+}
+
+# The files that the sign-off configuration reads after each mode's own
+set mode_extras {
+  func {constraints/lpa_top/scan_hops.sdc constraints/lpa_top/macro_pins.sdc}
+  mbist {constraints/lpa_top/scan_hops.sdc constraints/lpa_top/macro_pins.sdc}
+  shift {constraints/lpa_top/macro_pins.sdc}
+  capture {constraints/lpa_top/macro_pins.sdc}
 }
 
 # A parasitics file from another netlist leaves nets bare, with warnings only. Unused outputs and constant nets

@@ -18,7 +18,7 @@ proc worst_end {side} {
 set rows {}
 set worst_ends {}
 set failed 0
-foreach mode {func shift mbist} {
+foreach mode {func shift mbist capture} {
   load_mode $mode
   report_checks -path_delay max -group_path_count 20 -format end > $views/flat_timing.$mode.$corner.rpt
   report_checks -path_delay min -group_path_count 20 -format end >> $views/flat_timing.$mode.$corner.rpt

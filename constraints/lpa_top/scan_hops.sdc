@@ -15,5 +15,6 @@ set_false_path -hold -from $scan_lockups -to [get_clocks clk]
 # 0 a lane never reads its scan_in pins: the equivalence proof of the lane's
 # routed netlist leaves them free and finds every output and register equal to
 # the RTL, which ties them low. These paths are timed in shift and capture on
-# test_clk.
-set_false_path -to [get_pins u_lane*/scan_in*]
+# test_clk. The exception names the pins as a point that the paths pass, so
+# that it also holds where both levels are timed flat.
+set_false_path -through [get_pins u_lane*/scan_in*]
