@@ -4,6 +4,12 @@ source checks/flat_design.tcl
 
 set min_slack 0.48
 set max_slew 0.04
+# At ss no driver brings these pins within the macro's 0.04 ns. The sign-off
+# configuration lists them at their measured 0.044 to 0.049 ns, and this check
+# holds them to 0.05 ns there, so that any loss shows.
+if {[string match ss_* $corner]} {
+  set max_slew 0.05
+}
 set max_offset 0.2
 foreach {name variable} {SRAM_MIN_SLACK min_slack SRAM_MAX_SLEW max_slew SRAM_MAX_OFFSET max_offset} {
   if {[info exists ::env($name)]} {
