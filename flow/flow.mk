@@ -16,7 +16,10 @@ FLOW_COMMON := $(wildcard flow/common/*.tcl)
 LANE_NETLIST ?= build/lpa_lane/synth/lpa_lane.v
 LANE_SDC ?= constraints/lpa_lane.func.sdc
 TOP_NETLIST ?= build/lpa_top/synth/lpa_top.v
-TOP_SDC ?= constraints/lpa_top.func.sdc
+TOP_SDC ?= constraints/lpa_top.flow.sdc
+
+# Last stage of each level, whose database gives the final views
+FINAL_STAGE ?= antenna
 
 # The top places the lane's abstract, taken from the routed lane, so that the top's tree balances against the
 # lane's own clock latency as routed
@@ -62,7 +65,11 @@ $(foreach level,lpa_lane lpa_top,$(eval $(call flow_stage,$(level),place,pdn)))
 $(foreach level,lpa_lane lpa_top,$(eval $(call flow_stage,$(level),cts,place)))
 $(foreach level,lpa_lane lpa_top,$(eval $(call flow_stage,$(level),route,cts)))
 $(foreach level,lpa_lane lpa_top,$(eval $(call flow_stage,$(level),eco,route)))
-$(foreach level,lpa_lane lpa_top,$(eval $(call flow_stage,$(level),antenna,route)))
+
+# The lane takes its diodes on the routed database. The top repairs on extracted wires first, and its diodes go
+# in last, since every rerouted net can break an antenna rule again.
+$(eval $(call flow_stage,lpa_lane,antenna,route))
+$(eval $(call flow_stage,lpa_top,antenna,eco))
 
 # Antenna check with the views that sign-off reads; the antenna stage adds diodes at the gates it lists
 ANTENNA_CHECK = openroad -no_splash -exit flow/antenna_check.tcl
@@ -70,9 +77,11 @@ lpa_lane_antenna_lefs :=
 # The kit's SRAM view, as sign-off reads it: the run-time copy's gate areas would count in the ratios
 lpa_top_antenna_lefs := $(SRAM_KIT)/lef/$(SRAM).lef $(LANE_ABSTRACT)/lpa_lane.lef
 
-build/lpa_lane/pnr/reports/antenna_gates.txt build/lpa_top/pnr/reports/antenna_gates.txt: \
-	build/%/pnr/reports/antenna_gates.txt: build/%/pnr/route.odb flow/antenna_check.tcl
-	ANTENNA_LEFS="$($*_antenna_lefs)" ANTENNA_DEF=build/$*/pnr/route.def ANTENNA_OUT=$@ $(ANTENNA_CHECK)
+build/lpa_lane/pnr/reports/antenna_gates.txt: build/lpa_lane/pnr/route.odb flow/antenna_check.tcl
+	ANTENNA_LEFS="$(lpa_lane_antenna_lefs)" ANTENNA_DEF=build/lpa_lane/pnr/route.def ANTENNA_OUT=$@ $(ANTENNA_CHECK)
+
+build/lpa_top/pnr/reports/antenna_gates.txt: build/lpa_top/pnr/eco.odb flow/antenna_check.tcl
+	ANTENNA_LEFS="$(lpa_top_antenna_lefs)" ANTENNA_DEF=build/lpa_top/pnr/eco.def ANTENNA_OUT=$@ $(ANTENNA_CHECK)
 
 build/lpa_lane/pnr/antenna.inputs: build/lpa_lane/pnr/reports/antenna_gates.txt
 build/lpa_top/pnr/antenna.inputs: build/lpa_top/pnr/reports/antenna_gates.txt
@@ -103,15 +112,14 @@ $(LANE_LIBS): $(LANE_ABSTRACT)/lpa_lane.lef ;
 .PHONY: abstract-lane
 abstract-lane: $(LANE_ABSTRACT)/lpa_lane.lef
 
-# Clock targets of the top, timed flat across the levels, after the tree and after routing
+# Clock targets of the top, timed flat across the levels, after the tree and on the last stage
 build/lpa_top/pnr/reports/%_clock_targets.rpt: build/lpa_top/pnr/%.odb flow/lpa_top/clock_report.tcl flow/lpa_top/clock_targets.tcl
 	set -o pipefail; FLOW_REPORT_STAGE=$* $(lpa_top_env) $(PNR) flow/lpa_top/clock_report.tcl 2>&1 | tail -40
 
 .PHONY: clock-check
-clock-check: build/lpa_top/pnr/reports/cts_clock_targets.rpt build/lpa_top/pnr/reports/route_clock_targets.rpt
+clock-check: build/lpa_top/pnr/reports/cts_clock_targets.rpt build/lpa_top/pnr/reports/$(FINAL_STAGE)_clock_targets.rpt
 
 # Final views of each level: the DEF of the last stage and the GDS streamed from it
-FINAL_STAGE ?= antenna
 KIT_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 GDS_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 GDS_CELLS := --lef $(KIT_VIEWS)/techlef/sky130_fd_sc_hd__nom.tlef --lef $(KIT_VIEWS)/lef/sky130_fd_sc_hd.lef \

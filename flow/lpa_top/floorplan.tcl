@@ -13,8 +13,6 @@ set pin_drivers [get_cells -hierarchical *u_sram.g_*_drv]
 if {[llength $pin_drivers] != 240} {
   error "found [llength $pin_drivers] macro pin drivers, not 240"
 }
-set_dont_touch $pin_drivers
-set_dont_touch [get_nets -of_objects [get_pins -of_objects $pin_drivers -filter "direction == output"]]
 
 source flow/common/stack.tcl
 lassign [site_size] site_width site_height
@@ -201,6 +199,27 @@ foreach driver $pin_drivers {
   }
   place_beside $inst $x $y
 }
+
+# Feed buffers
+# One mux output serves the same pin on all three macros of a stack, so the net into the drivers runs over
+# about 1 mm, and an inv_16 fed with a 1 ns edge misses the pin limit however short its own wire. A buf_8
+# beside each driver gives it a sharp edge and leaves only its small input on the long net, which repair then
+# buffers like any other.
+foreach driver $pin_drivers {
+  set name [get_full_name $driver]
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set label [string map {. _ [ _ ] _} $name]
+  set feed [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [list $name/A] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${label}_feed -net_name ${label}_feed]
+  place_beside [$block findInst [get_full_name $feed]] $x $y
+  lappend feeds $feed
+}
+# Drivers and feeds stay as they are placed
+set_dont_touch [concat $pin_drivers $feeds]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [concat $pin_drivers $feeds] -filter "direction == output"]]
 
 # Pins
 # Surface and pixel beats carry one lane's slice each, so each slice enters above its lane and leaves below it.

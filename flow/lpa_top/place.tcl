@@ -19,6 +19,12 @@ if {[file exists flow/lpa_top/stitch.tcl]} {
 # ratio low, which the router's own check does not count against the pin.
 buffer_ports
 
+# buffer_ports passes over clock ports, and test_clk is one in the flow's constraints. In the functional modes
+# it is an ordinary input, which sign-off wants buffered.
+set pin_box [[[ord::get_db_block] findBTerm test_clk] getBBox]
+insert_buffer -net test_clk -buffer_cell sky130_fd_sc_hd__clkbuf_4 -buffer_name test_clk_input -net_name test_clk_input \
+  -location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design

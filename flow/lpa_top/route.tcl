@@ -5,13 +5,16 @@ open_stage cts
 route_reserve
 
 # Global route and repair on its wires
-# The router writes a congestion report only where edges are full, so old reports go first.
+# The router writes a congestion report only where edges are full, so old reports go first. Slew and load
+# repair comes first: a buffer that it added on the test_clk wire after hold repair moved the main tree
+# 0.25 ns later in test mode and broke hold on the bridge's crossings. It keeps a fifth of each load limit in
+# hand for the diodes that come last, which took a macro's dout0 net 0.07 fF over its limit.
 file delete $build_dir/reports/congestion_first.rpt $build_dir/reports/congestion.rpt
 global_route -congestion_report_file $build_dir/reports/congestion_first.rpt -allow_congestion
 estimate_parasitics -global_routing
+repair_design -cap_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin 0.05
-repair_design
 set_placement_padding -masters $npc_masters -left 1 -right 1
 detailed_placement
 check_placement

@@ -6,7 +6,7 @@ set netlist build/lpa_top/synth/lpa_top.v
 if {[info exists ::env(FLOW_NETLIST)]} {
   set netlist $::env(FLOW_NETLIST)
 }
-set sdc_file constraints/lpa_top.func.sdc
+set sdc_file constraints/lpa_top.flow.sdc
 if {[info exists ::env(FLOW_SDC)]} {
   set sdc_file $::env(FLOW_SDC)
 }
