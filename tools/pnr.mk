@@ -1,4 +1,6 @@
 # Place and route: the router's command line
 # FLOW_HOOKS points the flow at the pnr_*.tcl files here, which hold the settings that only this router takes.
-PNR_THREADS ?= 4
+# The thread count is fixed here rather than taken from the environment, so that every run of the flow, in CI
+# too, uses the same one.
+PNR_THREADS := 4
 PNR = FLOW_HOOKS=tools laypnr -threads $(PNR_THREADS) -no_splash -exit
