@@ -71,7 +71,8 @@ flow-gate:
 flow-gate-selftest:
 	! $(PYTHON) scripts/flow_gate.py lpa_lane --build tests/cases/flow_gate/bad --pending /dev/null
 
-# Mode constraints for the hand-off, with the project's own pieces written in line
+# Mode constraints for the hand-off, with the project's own pieces written in line and each top mode's
+# second files, as the sign-off configuration lists them, after it
 INLINE_SDC := function put(file, line, words) { \
 	  while ((getline line < file) > 0) { \
 	    if (line ~ /^source constraints\//) { split(line, words, " "); put(words[2]) } else print line \
@@ -88,7 +89,14 @@ handoff: check-views
 	cp build/lpa_top/final.gds build/lpa_lane/final.gds $(HANDOFF)/
 	cp build/lpa_lane/pnr/abstract/lpa_lane.lef build/lpa_lane/pnr/abstract/lpa_lane_*.lib $(HANDOFF)/
 	cp build/checks/route/lpa_top.v build/checks/route/lpa_lane.v build/checks/route/*.spef $(HANDOFF)/
-	for sdc in constraints/lpa_top.*.sdc constraints/lpa_lane.*.sdc; do \
+	for sdc in constraints/lpa_lane.{func,shift}.sdc; do \
 	  awk '$(INLINE_SDC)' $$sdc > $(HANDOFF)/$${sdc#constraints/}; \
+	done
+	for mode in func mbist; do \
+	  cat <(awk '$(INLINE_SDC)' constraints/lpa_top.$$mode.sdc) constraints/lpa_top/scan_hops.sdc \
+	    constraints/lpa_top/macro_pins.sdc > $(HANDOFF)/lpa_top.$$mode.sdc; \
+	done
+	for mode in shift capture; do \
+	  cat <(awk '$(INLINE_SDC)' constraints/lpa_top.$$mode.sdc) constraints/lpa_top/macro_pins.sdc > $(HANDOFF)/lpa_top.$$mode.sdc; \
 	done
 	ls -l $(HANDOFF)

@@ -11,7 +11,7 @@ if {![file readable $database]} {
   puts "FAIL no database $database"
   exit 1
 }
-set routed [expr {$stage in {route eco final}}]
+set routed [expr {$stage in {route eco antenna final}}]
 
 # Before routing the wires are estimated from the placement, which needs the corners and layer RC of the flow
 if {!$routed} {

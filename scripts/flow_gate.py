@@ -10,7 +10,8 @@ import pathlib
 import re
 import sys
 
-STAGES = ["eco", "antenna", "route", "cts", "place"]
+# Last stage first: antenna ends the flow at both levels, and the top repairs in eco before it
+STAGES = ["antenna", "eco", "route", "cts", "place"]
 
 
 def pending_keys(path):
@@ -65,8 +66,9 @@ def judge(level, build, pending):
         misses.append(("hold", f"{level} hold {hold:+.3f} ns at {stage}"))
     if stage in ("route", "antenna", "eco"):
         drc = markers(reports / "route_drc.rpt")
-        if (reports / "antenna_drc.rpt").exists():
-            drc += markers(reports / "antenna_drc.rpt")
+        for later in ("eco_drc.rpt", "antenna_drc.rpt"):
+            if (reports / later).exists():
+                drc += markers(reports / later)
         antennas = antenna_count(reports / "antennas.rpt")
         final = reports / "final_antenna.txt"
         if final.exists():
