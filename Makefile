@@ -20,7 +20,7 @@ help:
 
 # CI: each check runs even if an earlier one failed, and the summary line counts them
 CI_CHECKS ?= model-test cases-check bench-signoff synth-lane synth-top equiv-lane equiv-top \
-	place-lane place-top final-lane equiv-route-lane equiv-route-selftest flow-gate early floorplan-check floorplan-check-selftest bist-fault xcheck xcheck-bad \
+	place-lane place-top final-lane final-top equiv-route-lane equiv-route-top equiv-route-selftest flow-gate early floorplan-check floorplan-check-selftest bist-fault xcheck xcheck-bad \
 	scan-check scan-check-selftest scan-shift scan-shift-selftest flow-gate-selftest
 
 test ci:
