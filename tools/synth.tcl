@@ -7,9 +7,13 @@ set_thread_count $::env(SYNTH_THREADS)
 
 # Libraries
 # The cell library comes first because it sets the units, and the SRAM view
-# comes last. A lane view is read only once the lane has been laid out.
+# comes last. The top always reads the routed lane's slow view, so that its
+# netlist does not depend on the order of the build.
 read_liberty $cells_lib
-if {$level eq "lpa_top" && [info exists ::env(SYNTH_LANE_LIB)] && [file exists $::env(SYNTH_LANE_LIB)]} {
+if {$level eq "lpa_top"} {
+  if {![info exists ::env(SYNTH_LANE_LIB)] || ![file exists $::env(SYNTH_LANE_LIB)]} {
+    error "synthesis of lpa_top needs the lane's slow view (SYNTH_LANE_LIB)"
+  }
   read_liberty $::env(SYNTH_LANE_LIB)
 }
 read_liberty $sram_lib

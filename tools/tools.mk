@@ -37,9 +37,9 @@ SYNTH_ENV = SYNTH_CELLS_LIB=$(CELLS_LIB) SYNTH_SRAM_LIB=$(SRAM_LIB) SYNTH_TECH_L
 # Synthesis
 # Redone when the content of the script, the RTL or the constraints of the level changes (hash_inputs in the
 # layout flow's make file), not their dates.
-# $(1) level, $(2) its sources
+# $(1) level, $(2) its sources, $(3) views of other levels that it reads
 define synthesis
-build/$(1)/synth/$(1).inputs: tools/synth.tcl $(2) \
+build/$(1)/synth/$(1).inputs: tools/synth.tcl $(2) $(3) \
 	constraints/$(1).func.sdc $$(shell awk '/^source constraints\//{print $$$$2}' constraints/$(1).func.sdc) FORCE
 	$$(hash_inputs)
 
@@ -52,7 +52,7 @@ build/$(1)/synth/$(1).v: build/$(1)/synth/$(1).inputs
 endef
 
 $(eval $(call synthesis,lpa_lane,$(LANE_RTL)))
-$(eval $(call synthesis,lpa_top,$(TOP_RTL)))
+$(eval $(call synthesis,lpa_top,$(TOP_RTL),$(LANE_VIEW_LIB)))
 
 synth-lane: $(LANE_SYNTH)/lpa_lane.v
 synth-top: $(TOP_SYNTH)/lpa_top.v
