@@ -9,8 +9,12 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# About 2000 pixels along the longer side, without the supply grid
+# About 2000 pixels along the longer side (PICTURE_PIXELS), without the supply grid
+set pixels 2000
+if {[info exists ::env(PICTURE_PIXELS)]} {
+  set pixels $::env(PICTURE_PIXELS)
+}
 set die [[ord::get_db_block] getDieArea]
 set longer [expr {max([$die dx], [$die dy])}]
-save_image -resolution [expr {[ord::dbu_to_microns $longer] / 2000.0}] \
+save_image -resolution [expr {[ord::dbu_to_microns $longer] / double($pixels)}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
