@@ -25,9 +25,15 @@ L2     lane   see rec.    sign-off        met      0.00      met     n/a       0
 L3     lane   see rec.    sign-off PASS   +0.336   0.00      +0.080  n/a       0      236,400    signoff_lane
 L4     lane   4610322     sign-off PASS   +0.342   0.00      +0.080  n/a       0      236,400    signoff_lane
 T1     top    see rec.    antenna repair  -1.23    -25.62    -0.94   0         0      see rec.   clock_top
+T10    top    see rec.    antenna         +0.512   0.00      +0.067  0         0      see rec.   close_top
+T11    top    8d1bfa4     antenna         +0.019   0.00      +0.061  0         0      297,430    close_top
+TS0    top    see rec.    sign-off PASS   +0.512   0.00      +0.067  0         0      298,910    signoff_top
+TS1    top    8d1bfa4     sign-off PASS   +0.019   0.00      +0.061  0         0      297,430    signoff_top
 =====  =====  ==========  ==============  =======  ========  ======  ========  =====  =========  ===============
 
-Runs L2, L3 and T1 used the flow committed as 9659162 (the lane closure and
+T10 and TS0 used the working tree's flow of 05:04 on a netlist that a clean build does not give, and
+T11 and TS1 the committed flow on the netlist that it does; their slacks are sign-off's, and their
+area is sign-off's cell area in um2. Runs L2, L3 and T1 used the flow committed as 9659162 (the lane closure and
 the designed top tree); the area of L3 is the sign-off's cell area
 in um2. Synthesis slacks are the synthesis tool's own figures with ideal clocks and
 wires estimated by fan-out, before any repair. ``bfcdd6c+`` marks RTL that was
