@@ -42,10 +42,10 @@ early:
 	signoff run signoff/lpa_top.toml --early build/lpa_top/pnr/place.def --out build/signoff/lpa_top.early
 
 # Whole sign-off, lane first, then the project's own checks on the sign-off
-# run's netlists and parasitics and the scan checks on the routed layouts
+# run's netlists and parasitics and the scan checks on the final layouts
 signoff: signoff-lane signoff-top
 	$(MAKE) checks CHECK_STAGE=signoff
-	$(MAKE) scan-check scan-shift SCAN_STAGE=route
+	$(MAKE) scan-check scan-shift SCAN_STAGE=$(FINAL_STAGE)
 
 signoff-lane: final-lane
 	signoff run signoff/lpa_lane.toml -j 4 --out build/signoff/lpa_lane

@@ -40,10 +40,10 @@ DR-5   The macro has pins on its north, south and      high      Stacks are R0 w
                                                                  um. Insertion and skew cover all 24 pins.
 DR-6   A mux2_4 at a 6.9 fF macro pin gives 0.065 to   medium    An inv_16 drives each pin, behind an        sign-off electrical check at
        0.093 ns at ss against the 0.04 ns limit, so              inverting mux. A pin that still misses is   the top, and the SRAM path
-       all 240 addr0, addr1 and wmask0 pins fail.                listed with its measured slew.              script's slew report; 192 pins still miss (run T1), listed as pending
+       all 240 addr0, addr1 and wmask0 pins fail.                listed with its measured slew.              script's slew report: 0.044 to 0.049 ns at ss, within 0.04 ns at tt and ff, all 240 listed (run TS1)
 DR-7   Output delays counted from the clk pin, with    medium    Port budgets count from the mean clock      early sign-off run, and the
        port registers clocked at 6.1 ns, make                    arrival at the port registers in every      sign-off sdc and slack checks
-       pix_data miss by 1.74 ns and surf_ready by                constraint file.                            in func and mbist
+       pix_data miss by 1.74 ns and surf_ready by                constraint file.                            in func and mbist, which pass (run TS1)
        2.74 ns.
 DR-8   rst_n alone after a write left the hclk half's  high      Each bridge half is reset by both resets,   testbench runs test=reset_main, test=reset_bus and test=reset_both
        request toggle set, so the write (a BIST                  the held address and data have no reset,
@@ -61,7 +61,7 @@ DR-10  func fixed the BIST select at 0 and mbist at    medium    mbist leaves th
        the first write and a good macro fails.                                                               passing)
 DR-11  The macro has a typical Liberty only, and ss    high      The macro arcs are derated late at ss and   the SRAM path script on the
        cells are about 1.95 times slower, so the read            early at ff, SRAM figures are marked as     routed top, flat across both
-       looks about 0.46 ns better than it is. No arc             estimates, and read capture flops are       levels: read slack 0.607 ns, offsets at most 0.094 ns (run T1)
+       looks about 0.46 ns better than it is. No arc             estimates, and read capture flops are       levels: read slack 0.800 ns, offsets at most 0.062 ns (run TS1)
        covers dout1 going invalid, so a capture flop             clocked at most 0.2 ns after clk1.
        clocked 0.7 ns late at ff captures bad data
        with hold reported clean.
@@ -71,17 +71,18 @@ DR-12  Fragments to one pixel at issue distance 5 put  medium    The lane holds 
 DR-13  In shift the hclk tree (about 0.45 ns at ff)    medium    Each chain keeps its hclk flops together,   sign-off slack check in mode
        and the clk tree (at least 1.6 ns) are far                with a lockup latch at the hop between the  shift at ff, and the scan
        apart, and a hop from an hclk flop to a clk               trees.                                      shift simulation through every
-       flop misses hold by about 0.9 ns.                                                                     chain, which passes; lane shift slack passes (run L3), top not run yet
+       flop misses hold by about 0.9 ns.                                                                     chain, which passes; shift slack passes at the lane (L4) and the top (TS1)
 SR-1   A BIST start taken after pix_last could         high      A tile is open from its first accepted      testbench run test=bist
        destroy the next tile's surface, whose beats              surface beat until its pix_last, and a
        were accepted before pix_last.                            start is taken only when no tile is open.
-SR-2   A scan capture cycle clocks both unbalanced     medium    A capture mode is added and timed at both   open, listed as pending
-       trees, and no mode timed it.                              corners. The fix of the crossing paths is
-                                                                 still open.
+SR-2   A scan capture cycle clocks both unbalanced     medium    A capture mode is added and timed at every  sign-off slack check in mode
+       trees, and no mode timed it.                              corner. The hclk tree is delayed to the     capture, which passes, and flat
+                                                                 clk tree's mean, and the flow repairs hold  capture hold +0.063 ns at ff
+                                                                 with test_clk on both trees.                (run TS1)
 SR-3   A completely hidden light brightened a visible  medium    A fragment whose mask is empty after        testbench run test=occlude
        light of the same class, because its intensity            occlusion is discarded, which supersedes
        was merged.                                               DR-2's rule for that case.
-SR-4   The read-data hold rule named only clk1, so     medium    The rule applies per port at each corner:   the SRAM path script at ss and ff: worst offset 0.094 ns (run T1)
+SR-4   The read-data hold rule named only clk1, so     medium    The rule applies per port at each corner:   the SRAM path script at ss and ff: worst offset 0.062 ns (run TS1)
        the port 0 captures for BIST were unprotected.            port 0 capture flops within 0.2 ns after
                                                                  clk0, port 1 within 0.2 ns after clk1.
 =====  ==============================================  ========  ==========================================  ==============================

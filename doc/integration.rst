@@ -19,12 +19,14 @@ netlists                           ``lpa_top.v``, ``lpa_lane.v``
 parasitics                         ``lpa_top.<corner>.spef``,
                                    ``lpa_lane.<corner>.spef`` (ss and ff)
 constraints                        ``lpa_top.func.sdc``, ``lpa_top.shift.sdc``,
-                                   ``lpa_top.mbist.sdc``, ``lpa_lane.func.sdc``,
-                                   ``lpa_lane.shift.sdc``
+                                   ``lpa_top.mbist.sdc``, ``lpa_top.capture.sdc``,
+                                   ``lpa_lane.func.sdc``, ``lpa_lane.shift.sdc``
 =================================  =============================================
 
-The block is not signed off yet. The README lists what is open, and every
-figure below names the run in the run record that gave it.
+Both levels pass their whole sign-off run (runs L4 and TS1), but the block is
+not signed off, because the project's own clock tree check misses the skew limit
+by 4 ps. The README lists what is open, and every figure below names the run in
+the run record that gave it.
 
 Outline
 =======
@@ -127,8 +129,15 @@ lpa_lane   (0, 0) to (264.96, 1,379.04)        (2.76, 2.72) to (262.20, 1,376.32
 The tables that follow give every signal pin of each level in order along its
 edge, north and south edges from west to east, east and west edges from south to
 north, with the runs of one bus joined. They are written from the routed DEF by
-``make pin-order``. Lanes 1 and 3 are placed mirrored, so their memory edge and
-the order of their north and south pins run the other way.
+``make pin-order``, the lane's from run L4 and the block's from run TS1. Lanes 1
+and 3 are placed mirrored, so their memory edge and the order of their north and
+south pins run the other way.
+
+The router's pin placer sets the order within each edge region from the
+netlist. The lane's pins have stayed in place since its netlist was frozen, but
+the block's pins moved within their regions when the top was synthesized
+against the routed lane (run T11). Holding the block's pins at the places listed
+here, so that a later netlist cannot move them, is still to be done.
 
 Partition pins
 --------------
