@@ -130,7 +130,7 @@ def check_scan(design):
     verdict(not flops and scan_flops, "scan flops",
             f"{len(scan_flops)} scan flops, {len(flops)} plain" + (f" such as {flops[0]}" if flops else ""))
 
-    # Follow scan_en from its port through buffers and inverter pairs to every SCE pin
+    # Follow scan_en from its port through buffers and inverter pairs (inverting buffers too) to every SCE pin
     pin_net = {}
     for net, pins in design["nets"].items():
         for inst, pin in pins:
@@ -149,7 +149,7 @@ def check_scan(design):
                 reached.add(inst)
             elif pin == "A" and re.search(r"__(clk)?buf_\d+$", master):
                 nets.append((pin_net.get((inst, "X")), inverted))
-            elif pin == "A" and re.search(r"__(clk)?inv_\d+$", master):
+            elif pin == "A" and re.search(r"__((clk)?inv|bufinv)_\d+$", master):
                 nets.append((pin_net.get((inst, "Y")), 1 - inverted))
     missing = scan_flops - reached
     verdict(scan_flops and not missing, "scan enable",
