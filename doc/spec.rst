@@ -506,6 +506,20 @@ The top port budgets (fragment 4.3 ns, surface 4.8 ns, pixel 3.8 ns and AHB-Lite
 clock arrival at the port registers, because the neighbours are clocked at a
 matched insertion. The interface specification gives each port's figure.
 
+Each mode has its own constraint file, ``constraints/lpa_top.<mode>.sdc``.
+Sign-off also reads two files that only make sense with the layout. The first,
+for ``func`` and ``mbist``, bounds the hop of each scan chain from its ``hclk``
+lockup latch into the ``clk`` tree like the register bridge's crossings, and
+leaves the hops between lanes untimed. Those hops have only half a cycle,
+because each lane's chains end on a lockup latch, and a lane never reads its
+``scan_in`` pins with ``scan_en`` at 0, as the lane's equivalence proof with the
+pins left free shows. Shift and capture time both kinds on ``test_clk``. The
+second file sets a slew limit of 1.5 ns for the whole top in every mode, which
+the SRAM address and mask pins are held to, since no driver brings them within
+the macro's own 0.04 ns at ss. The layout flow reads one more file,
+``lpa_top.flow.sdc``, which times every mode at once so that repair sees them
+all.
+
 SRAM timing
 -----------
 
