@@ -42,8 +42,11 @@ early:
 	signoff run signoff/lpa_top.toml --early build/lpa_top/pnr/place.def --out build/signoff/lpa_top.early
 
 # Whole sign-off, lane first, then the project's own checks on the sign-off
-# run's netlists and parasitics and the scan checks on the final layouts
-signoff: signoff-lane signoff-top
+# run's netlists and parasitics and the scan checks on the final layouts. The
+# top's run reads the lane's, so the two never run side by side, even under -j.
+signoff:
+	$(MAKE) signoff-lane
+	$(MAKE) signoff-top
 	$(MAKE) checks CHECK_STAGE=signoff
 	$(MAKE) scan-check scan-shift SCAN_STAGE=$(FINAL_STAGE)
 
