@@ -72,3 +72,18 @@ Not signed off, then: the clock tree check misses by 4 ps at ss, and stays in
 the pending items. Sign-off's own clock check counts only the top's own
 registers and passes. The worst setup path, the synchronized reset into lane
 0, has 19 ps, so this layout closes with almost no margin there.
+
+make signoff from a clean clone
+===============================
+
+``make -j2 signoff`` from a clean clone of fca8d81 (07:06) rebuilt both levels
+and ran both whole sign-offs side by side. The lane passed (27 passed, its
+record within 2% of L4). The top failed lvs, levels and record, all because its
+run read the lane's run before that one had finished: LVS and levels found no
+passing lane run, and the power left out the four lanes (159.4 mW against
+254.8). ``make signoff`` now runs the two one after the other. Run again on the
+same clone at 07:39 with the lane's run in place, ``--only
+lvs,levels,power,record`` passed all four. The project's flat timing and clock
+tree checks on the clone's sign-off views gave the same figures as on TS1 (flat
+timing PASS, skew 0.704 ns at ss FAIL). A whole sequential ``make signoff`` has
+not been run yet.
