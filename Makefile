@@ -101,10 +101,22 @@ HANDOFF_WORK := build/handoff.work
 HANDOFF_SIGNOFF := build/signoff
 HANDOFF_CHECKS := build/checks/signoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-# Slow last, since its session also writes the top's abstract
 HANDOFF_PAIRS := fast:ff_n40C_1v95 typical:tt_025C_1v80 slow:ss_100C_1v60
 HANDOFF_ALLOW_STALE ?=
 TOP_STAGE_DB := build/lpa_top/pnr/$(FINAL_STAGE).odb
+HANDOFF_TOP_MODES := func shift capture mbist
+HANDOFF_MODE_FILES := lpa_lane.func lpa_lane.shift $(addprefix lpa_top.,$(HANDOFF_TOP_MODES))
+
+# $(1) constraints in line, $(2) level, $(3) mode, $(4) corner, $(5) output, $(6) options. The reference pins come
+# from sign-off's own record of the constraints as it read them for that mode and corner.
+handoff_plain = $(PYTHON) flow/handoff/plain_sdc.py $(1) --corner $(4) \
+	--effective $(HANDOFF_SIGNOFF)/$(2)/timing/$(3)/$(4)/effective.sdc --title "$(2), $(3) mode at $(4)" $(6) -o $(5)
+# $(1) level, $(2) mode, $(3) corner
+handoff_references = clock references of $(call handoff_run,$(1)) for $(2) at $(3)
+
+# Second files of the mode that $$file names, for the origins
+handoff_extras = case $$file in (lpa_top.func|lpa_top.mbist) echo " with scan_hops.sdc and macro_pins.sdc";; \
+	(lpa_top.shift|lpa_top.capture) echo " with macro_pins.sdc";; esac
 
 # $(1) source, $(2) name in the hand-off, $(3) what made it
 handoff_copy = cp $(1) $(HANDOFF)/$(2) && printf '%s\t%s\t%s\n' "$(2)" "$(3)" "$(1)" >> $(HANDOFF_WORK)/origins.txt
@@ -119,38 +131,51 @@ handoff:
 	$(call handoff_copy,build/lpa_lane/final.gds,lpa_lane.gds,flow: streamed from final.def)
 	$(call handoff_copy,$(LANE_ABSTRACT)/lpa_lane.lef,lpa_lane.lef,flow: lane abstract from $(LANE_ABSTRACT_STAGE).odb)
 
-# Mode constraints with the project's own files in line
-	for sdc in constraints/lpa_lane.{func,shift}.sdc; do \
-	  awk '$(INLINE_SDC)' $$sdc > $(HANDOFF)/$${sdc#constraints/} && \
-	  printf '%s\t%s\t%s\n' $${sdc#constraints/} "handoff: in line" $$sdc >> $(HANDOFF_WORK)/origins.txt || exit 1; \
+# Mode constraints with the project's own files in line, and each top mode's second files after it
+	for mode in func shift; do \
+	  awk '$(INLINE_SDC)' constraints/lpa_lane.$$mode.sdc > $(HANDOFF_WORK)/lpa_lane.$$mode.sdc || exit 1; \
 	done
 	for mode in func mbist; do \
 	  cat <(awk '$(INLINE_SDC)' constraints/lpa_top.$$mode.sdc) constraints/lpa_top/scan_hops.sdc \
-	    constraints/lpa_top/macro_pins.sdc > $(HANDOFF)/lpa_top.$$mode.sdc && \
-	  printf '%s\t%s\t%s\n' lpa_top.$$mode.sdc "handoff: in line with scan_hops.sdc and macro_pins.sdc" \
-	    constraints/lpa_top.$$mode.sdc >> $(HANDOFF_WORK)/origins.txt || exit 1; \
+	    constraints/lpa_top/macro_pins.sdc > $(HANDOFF_WORK)/lpa_top.$$mode.sdc || exit 1; \
 	done
 	for mode in shift capture; do \
-	  cat <(awk '$(INLINE_SDC)' constraints/lpa_top.$$mode.sdc) constraints/lpa_top/macro_pins.sdc > $(HANDOFF)/lpa_top.$$mode.sdc && \
-	  printf '%s\t%s\t%s\n' lpa_top.$$mode.sdc "handoff: in line with macro_pins.sdc" \
-	    constraints/lpa_top.$$mode.sdc >> $(HANDOFF_WORK)/origins.txt || exit 1; \
+	  cat <(awk '$(INLINE_SDC)' constraints/lpa_top.$$mode.sdc) constraints/lpa_top/macro_pins.sdc \
+	    > $(HANDOFF_WORK)/lpa_top.$$mode.sdc || exit 1; \
 	done
 
-# Timing models, the lane's from its abstract and the top's written here, each beside its constraints
+# Plain constraints, one file a mode and corner, with the reference pins that sign-off took for the port budgets
+	for file in $(HANDOFF_MODE_FILES); do \
+	  level=$${file%%.*}; mode=$${file#*.}; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    $(call handoff_plain,$(HANDOFF_WORK)/$$file.sdc,$$level,$$mode,$$corner,$(HANDOFF)/$$file.$$corner.sdc) && \
+	    printf '%s\t%s\t%s\n' $$file.$$corner.sdc "handoff: in line$$($(handoff_extras)), $(call handoff_references,$$level,$$mode,$$corner)" \
+	      constraints/$$file.sdc >> $(HANDOFF_WORK)/origins.txt || exit 1; \
+	  done; \
+	done
+
+# Timing models, the lane's from its abstract and the top's written here for every mode, each beside its
+# constraints without set_driving_cell
 	for pair in $(HANDOFF_PAIRS); do \
 	  corner=$${pair%:*}; lib=$${pair#*:}; \
 	  $(call handoff_copy,$(LANE_ABSTRACT)/lpa_lane_$$lib.lib,lpa_lane_$$lib.lib,flow: lane abstract from $(LANE_ABSTRACT_STAGE).odb) && \
-	  $(call handoff_copy,$(LANE_ABSTRACT)/lpa_lane.$$corner.sdc,lpa_lane_$$lib.sdc,flow: lane abstract constraints) || exit 1; \
+	  $(call handoff_plain,$(LANE_ABSTRACT)/lpa_lane.$$corner.sdc,lpa_lane,func,$$lib,$(HANDOFF)/lpa_lane_$$lib.sdc) && \
+	  printf '%s\t%s\t%s\n' lpa_lane_$$lib.sdc "flow: lane abstract constraints, $(call handoff_references,lpa_lane,func,$$lib)" \
+	    $(LANE_ABSTRACT)/lpa_lane.$$corner.sdc >> $(HANDOFF_WORK)/origins.txt || exit 1; \
 	done
-	grep -v set_driving_cell $(HANDOFF)/lpa_top.func.sdc > $(HANDOFF_WORK)/lpa_top.model.sdc
-	for pair in $(HANDOFF_PAIRS); do \
-	  corner=$${pair%:*}; lib=$${pair#*:}; \
-	  FLOW_CORNERS=$$corner HANDOFF_LEVEL=lpa_top HANDOFF_STAGE=$(FINAL_STAGE) HANDOFF_OUT=$(HANDOFF) \
-	    HANDOFF_SDC=$(HANDOFF_WORK)/lpa_top.model.sdc HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/lpa_top/parasitics/$$lib.spef \
-	    $(HANDOFF_MODEL) > $(HANDOFF_WORK)/model.$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/model.$$corner.log; exit 1; }; \
-	  printf '%s\t%s\t%s\n' lpa_top_$$lib.lib "handoff: from $(FINAL_STAGE).odb with $(call handoff_run,lpa_top) parasitics" \
-	    $(TOP_STAGE_DB) >> $(HANDOFF_WORK)/origins.txt; \
-	  $(call handoff_copy,$(HANDOFF_WORK)/lpa_top.model.sdc,lpa_top_$$lib.sdc,handoff: lpa_top.func.sdc without set_driving_cell) || exit 1; \
+	for mode in $(HANDOFF_TOP_MODES); do \
+	  for pair in $(HANDOFF_PAIRS); do \
+	    corner=$${pair%:*}; lib=$${pair#*:}; file=lpa_top.$$mode; name=lpa_top_$${mode}_$$lib; \
+	    $(call handoff_plain,$(HANDOFF_WORK)/lpa_top.$$mode.sdc,lpa_top,$$mode,$$lib,$(HANDOFF)/$$name.sdc,--no-driving-cell) || exit 1; \
+	    printf '%s\t%s\t%s\n' $$name.sdc "handoff: in line$$($(handoff_extras)) without set_driving_cell, $(call handoff_references,lpa_top,$$mode,$$lib)" \
+	      constraints/lpa_top.$$mode.sdc >> $(HANDOFF_WORK)/origins.txt; \
+	    lef=; if [ $$mode.$$corner = func.slow ]; then lef=$(HANDOFF)/lpa_top.lef; fi; \
+	    FLOW_CORNERS=$$corner HANDOFF_LEVEL=lpa_top HANDOFF_MODE=$$mode HANDOFF_STAGE=$(FINAL_STAGE) HANDOFF_OUT=$(HANDOFF) \
+	      HANDOFF_SDC=$(HANDOFF)/$$name.sdc HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/lpa_top/parasitics/$$lib.spef HANDOFF_LEF=$$lef \
+	      $(HANDOFF_MODEL) > $(HANDOFF_WORK)/model.$$name.log 2>&1 || { tail -20 $(HANDOFF_WORK)/model.$$name.log; exit 1; }; \
+	    printf '%s\t%s\t%s\n' $$name.lib "handoff: $$mode mode from $(FINAL_STAGE).odb with $(call handoff_run,lpa_top) parasitics" \
+	      $(TOP_STAGE_DB) >> $(HANDOFF_WORK)/origins.txt; \
+	  done; \
 	done
 	printf '%s\t%s\t%s\n' lpa_top.lef "handoff: from $(FINAL_STAGE).odb" $(TOP_STAGE_DB) >> $(HANDOFF_WORK)/origins.txt
 
@@ -191,10 +216,10 @@ handoff:
 	    HANDOFF_SDCS="$$(ls $(HANDOFF)/$$level.*.sdc $(HANDOFF)/$${level}_*.sdc)",$(HANDOFF_READ_NETLIST)); \
 	  $(call handoff_session,$(HANDOFF_WORK)/netlist.$$level.pg.log,HANDOFF_LEVEL=$$level HANDOFF_DIR=$(HANDOFF) \
 	    HANDOFF_NETLIST=$(HANDOFF)/$$level.pg.v HANDOFF_SPEFS= HANDOFF_SDCS=,$(HANDOFF_READ_NETLIST)); \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    $(call handoff_session,$(HANDOFF_WORK)/liberty.$${level}_$$corner.log,HANDOFF_LEVEL=$$level \
-	      HANDOFF_LIB=$(HANDOFF)/$${level}_$$corner.lib HANDOFF_NETLIST=$(HANDOFF)/$$level.v \
-	      HANDOFF_WRAPPER=$(HANDOFF_WORK)/wrapper.$${level}_$$corner.v,$(HANDOFF_READ_LIBERTY)); \
+	  for lib in $$(ls $(HANDOFF)/$${level}_*.lib); do \
+	    name=$$(basename $$lib .lib); \
+	    $(call handoff_session,$(HANDOFF_WORK)/liberty.$$name.log,HANDOFF_LEVEL=$$level HANDOFF_LIB=$$lib \
+	      HANDOFF_NETLIST=$(HANDOFF)/$$level.v HANDOFF_WRAPPER=$(HANDOFF_WORK)/wrapper.$$name.v,$(HANDOFF_READ_LIBERTY)); \
 	  done; \
 	done
 	$(call handoff_copy,$(HANDOFF_WORK)/readback.txt,readback.txt,handoff: read-back of every view)
@@ -205,3 +230,24 @@ handoff:
 	  --signoff $(HANDOFF_SIGNOFF)/lpa_top/report.json --signoff $(HANDOFF_SIGNOFF)/lpa_lane/report.json \
 	  --level lpa_top=build/lpa_top/pnr/$(FINAL_STAGE).inputs --level lpa_lane=$(LANE_ABSTRACT)/lpa_lane.inputs \
 	  $(if $(HANDOFF_ALLOW_STALE),--allow-stale) -o $(HANDOFF)/manifest.csv
+
+# The read-back must refuse a constraint file that still sources the sign-off command's SDC library, as the
+# lane's functional constraints did in line at release 1.0, and read the plain file of the same mode
+HANDOFF_SELFTEST := build/handoff.selftest
+HANDOFF_SOURCED := ^FAIL $(HANDOFF_SELFTEST)/lpa_lane.func.sdc: another file is sourced or named, first at line [0-9]*: source /
+
+.PHONY: handoff-selftest
+handoff-selftest:
+	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
+	awk '$(INLINE_SDC)' constraints/lpa_lane.func.sdc > $(HANDOFF_SELFTEST)/lpa_lane.func.sdc
+	$(call handoff_plain,$(HANDOFF_SELFTEST)/lpa_lane.func.sdc,lpa_lane,func,ss_100C_1v60,$(HANDOFF_SELFTEST)/lpa_lane.func.ss_100C_1v60.sdc)
+	HANDOFF_LEVEL=lpa_lane HANDOFF_DIR=$(HANDOFF_SELFTEST) HANDOFF_NETLIST=$(HANDOFF_SIGNOFF)/lpa_lane/layout/final.v \
+	  HANDOFF_SPEFS= HANDOFF_SDCS=$(HANDOFF_SELFTEST)/lpa_lane.func.ss_100C_1v60.sdc $(HANDOFF_READ_NETLIST) \
+	  > $(HANDOFF_SELFTEST)/plain.log 2>&1 || { tail -20 $(HANDOFF_SELFTEST)/plain.log; echo "handoff-selftest: the plain file did not read"; exit 1; }
+	@grep '^READ ' $(HANDOFF_SELFTEST)/plain.log
+	@if HANDOFF_LEVEL=lpa_lane HANDOFF_DIR=$(HANDOFF_SELFTEST) HANDOFF_NETLIST=$(HANDOFF_SIGNOFF)/lpa_lane/layout/final.v \
+	  HANDOFF_SPEFS= HANDOFF_SDCS=$(HANDOFF_SELFTEST)/lpa_lane.func.sdc $(HANDOFF_READ_NETLIST) \
+	  > $(HANDOFF_SELFTEST)/sourced.log 2>&1; then echo "handoff-selftest: the read-back passed a file that sources another"; exit 1; fi
+	@grep -e '$(HANDOFF_SOURCED)' $(HANDOFF_SELFTEST)/sourced.log \
+	  || { echo "handoff-selftest: no line '$(HANDOFF_SOURCED)'"; exit 1; }
+	@echo "handoff-selftest: the read-back failed on the file that sources the library, as it must"

@@ -24,6 +24,32 @@ proc read_view {view args} {
   return [expr {!$status}]
 }
 
+# Lines of a constraint file that source another file or name one, such as a library's installed path
+proc outside_files {sdc} {
+  set stream [open $sdc]
+  set found {}
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    if {[regexp {^\s*#} $line]} {
+      continue
+    }
+    set command [lindex [regexp -inline {^\s*(\S+)} $line] 1]
+    set named 0
+    foreach word [split $line " \t\[\]\{\}\"\;"] {
+      if {[regexp {^(/\w|~\w*/|\.\.?/|\$(::)?env\()} $word]
+          || [regexp {\.(tcl|sdc|lib|db|v|sv|spef|lef|def|gds|odb|py|json|toml|txt|csv)$} $word]} {
+        set named 1
+      }
+    }
+    if {$command in {source read_sdc include load open exec package glob} || $named} {
+      lappend found "line $number: [string trim $line]"
+    }
+  }
+  close $stream
+  return $found
+}
+
 proc finish {} {
   if {$::problems} {
     exit 1

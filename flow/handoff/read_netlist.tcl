@@ -91,13 +91,19 @@ foreach spef $spefs {
   }
 }
 
-# Mode constraints, each on a newly linked netlist, with the clocks propagated as after the tree.
+# Mode constraints, each on a newly linked netlist, with the clocks propagated as after the tree. A file
+# that sources or names another file fails unread, because the chip team gets this file alone.
 # Two warnings are left out. The SRAM derate of 2.01 at the slow corner is deliberate. Capture mode holds
 # the lanes' rst_n pins at 1, which their timing model cannot carry inside, so its arcs stay timed.
 suppress_message STA 469
 suppress_message STA 3793
 set ::clock_tree_built 1
 foreach sdc $sdcs {
+  set outside [outside_files $sdc]
+  if {[llength $outside]} {
+    problem $sdc "another file is sourced or named, first at [lindex $outside 0] ([llength $outside] in all)"
+    continue
+  }
   link_netlist
   if {[read_view $sdc read_sdc $sdc]} {
     set clocks [lmap clock [all_clocks] { get_name $clock }]
