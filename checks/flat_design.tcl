@@ -9,6 +9,7 @@ set sram sky130_sram_1kbyte_1rw1r_32x256_8
 # The SRAM constraints derate the macro by the role of the corner, as in sign-off
 switch -- $corner {
   ss_100C_1v60 { set ::SIGNOFF_ROLE slow }
+  tt_025C_1v80 { set ::SIGNOFF_ROLE typical }
   ff_n40C_1v95 { set ::SIGNOFF_ROLE fast }
   default {
     puts "FAIL unknown corner $corner"
