@@ -41,8 +41,24 @@ check-views: $(CHECK_NETLISTS)
 flat-timing: $(CHECK_NETLISTS)
 	$(call check_corners,flat_timing)
 
-clock-tree: $(CHECK_NETLISTS)
-	$(call check_corners,clock_tree)
+# The clock tree is measured at tt too on sign-off's parasitics. A layout stage's extraction gives ss and ff
+# only, so there the target leaves tt out and says so.
+ifeq ($(CHECK_STAGE),signoff)
+CLOCK_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_TT_VIEWS := $(foreach level,$(CHECK_LEVELS),$(CHECK_VIEWS)/$(level).tt_025C_1v80.spef)
+$(CLOCK_TT_VIEWS): $(CHECK_VIEWS)/%.tt_025C_1v80.spef: $(SIGNOFF_OUT)/%/parasitics/tt_025C_1v80.spef | $(CHECK_NETLISTS)
+	cp $< $@
+else
+CLOCK_CORNERS ?= $(CHECK_CORNERS)
+CLOCK_TT_VIEWS :=
+endif
+
+clock-tree: $(CHECK_NETLISTS) $(CLOCK_TT_VIEWS)
+	$(if $(filter tt_025C_1v80,$(CLOCK_CORNERS)),,@echo "clock tree: tt not measured at stage $(CHECK_STAGE), whose extraction gives ss and ff only")
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  $(call check_session,clock_tree,$(CHECK_VIEWS),$$corner) 2>&1 | tee $(CHECK_VIEWS)/clock_tree.$$corner.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; exit $$status
 
 sram-paths: $(CHECK_NETLISTS)
 	$(call check_corners,sram_paths)

@@ -1,4 +1,4 @@
-# Main-clock insertion and skew over every flop of both levels and the 24 macro clock pins
+# Main-clock insertion and skew over every flop of both levels and the 24 macro clock pins, and both trees in shift
 
 source checks/flat_design.tcl
 
@@ -151,6 +151,106 @@ puts "$held_off flops have their clock held constant in this mode (the scan shad
 foreach name $unclocked {
   puts "FAIL no clock at $name"
 }
+
+# Both trees in shift, report only
+# test_clk reaches the main-clock and fabric-clock trees through their root muxes. A sink belongs to the tree
+# whose mux takes its clock away when that mux's arcs are disabled.
+load_mode shift
+set shift_sinks {}
+foreach pin [all_registers -rise_clock test_clk -edge_triggered -clock_pins] {
+  lappend shift_sinks [get_full_name $pin]
+}
+set shift_unclocked {}
+foreach macro [macro_cells] {
+  foreach pin [list [get_full_name $macro]/clk0 [get_full_name $macro]/clk1] {
+    if {[late_arrival [get_pins $pin]] eq ""} {
+      lappend shift_unclocked $pin
+    } else {
+      lappend shift_sinks $pin
+    }
+  }
+}
+set shift_failed 0
+array set members {main {} fabric {}}
+foreach {tree mux} {main u_clk_mux.u_cell fabric u_hclk_mux.u_cell} {
+  set cell [get_cells -quiet $mux]
+  if {![llength $cell]} {
+    puts "FAIL no clock mux $mux"
+    set shift_failed 1
+    continue
+  }
+  set_disable_timing $cell
+  foreach name $shift_sinks {
+    if {[late_arrival [get_pins $name]] eq ""} {
+      lappend members($tree) $name
+    }
+  }
+  unset_disable_timing $cell
+}
+
+proc tree_figures {names} {
+  set low ""
+  set high ""
+  set mids {}
+  foreach name $names {
+    set pin [get_pins $name]
+    set late [late_arrival $pin]
+    if {$late eq ""} {
+      continue
+    }
+    if {$low eq "" || $late < $low} {
+      set low $late
+    }
+    if {$high eq "" || $late > $high} {
+      set high $late
+    }
+    lappend mids [mid_arrival $pin]
+  }
+  if {![llength $mids]} {
+    return {}
+  }
+  set mids [lsort -real $mids]
+  set mean [expr {[tcl::mathop::+ {*}$mids] / [llength $mids]}]
+  return [list [llength $mids] $low $high [expr {[lindex $mids end] - [lindex $mids 0]}] $mean [lindex $mids 0] \
+    [lindex $mids end]]
+}
+
+print_header "Clock trees in shift mode, test_clk through the root muxes, no limit"
+puts [format "%-8s %6s %8s %8s %8s %8s" tree sinks earliest latest skew mean]
+foreach tree {main fabric} {
+  set figures($tree) [tree_figures $members($tree)]
+  if {![llength $figures($tree)]} {
+    puts [format "%-8s %6d  no clock  FAIL" $tree [llength $members($tree)]]
+    set shift_failed 1
+    continue
+  }
+  lassign $figures($tree) sinks low high skew mean
+  puts [format "%-8s %6d %8.3f %8.3f %8.3f %8.3f" $tree $sinks $low $high $skew $mean]
+}
+set both [llength $members(main)]
+incr both [llength $members(fabric)]
+incr both -[llength [lsort -unique [concat $members(main) $members(fabric)]]]
+set neither [expr {[llength $shift_sinks] - [llength $members(main)] - [llength $members(fabric)] + $both}]
+if {$both || $neither} {
+  puts "FAIL of the sinks on test_clk $both belong to both trees and $neither to neither"
+  set shift_failed 1
+}
+foreach name $shift_unclocked {
+  puts "no clock in shift at $name"
+}
+if {[llength $figures(main)] && [llength $figures(fabric)]} {
+  lassign $figures(main) - - - - main_mean main_first main_last
+  lassign $figures(fabric) - - - - fabric_mean fabric_first fabric_last
+  puts [format "offset of the fabric tree %+.3f ns mean to mean, %+.3f to %+.3f ns between any two sinks" \
+    [expr {$fabric_mean - $main_mean}] [expr {$fabric_first - $main_last}] [expr {$fabric_last - $main_first}]]
+}
+puts "the main tree holds the flops of both levels and the macro clock pins, the fabric tree the hclk flops"
+puts "earliest and latest are late arrivals, and skew, mean and offset take arrivals midway between early and late"
+if {$shift_failed} {
+  puts "FAIL shift mode could not be measured"
+  set failed 1
+}
+
 if {$failed} {
   puts "FAIL clock tree at $corner"
   exit 1
