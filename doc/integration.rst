@@ -26,15 +26,13 @@ View             ``lpa_top``                                 ``lpa_lane``
 layout           ``lpa_top.gds``, with the lanes and the     ``lpa_lane.gds``
                  macros merged
 abstract         ``lpa_top.lef``                             ``lpa_lane.lef``
-timing model     ``lpa_top_<corner>.lib`` with               ``lpa_lane_<corner>.lib`` with
-                 ``lpa_top_<corner>.sdc``                    ``lpa_lane_<corner>.sdc``
+timing model     ``lpa_top_<mode>_<corner>.lib`` with        ``lpa_lane_<corner>.lib`` with
+                 ``lpa_top_<mode>_<corner>.sdc``             ``lpa_lane_<corner>.sdc``
 netlist          ``lpa_top.v``, and ``lpa_top.pg.v`` with    ``lpa_lane.v``, ``lpa_lane.pg.v``
                  supply pins
 parasitics       ``lpa_top.<corner>.spef``                   ``lpa_lane.<corner>.spef``
-constraints      ``lpa_top.func.sdc``,                       ``lpa_lane.func.sdc``,
-                 ``lpa_top.shift.sdc``,                      ``lpa_lane.shift.sdc``
-                 ``lpa_top.mbist.sdc``,
-                 ``lpa_top.capture.sdc``
+constraints      ``lpa_top.<mode>.<corner>.sdc``             ``lpa_lane.func.<corner>.sdc``,
+                                                             ``lpa_lane.shift.<corner>.sdc``
 IR drop          ``lpa_top.ir.VPWR.rpt``,                    the same for ``lpa_lane``
                  ``lpa_top.ir.VGND.rpt``, and the node
                  voltages of each rail as ``.voltage.csv``
@@ -45,18 +43,35 @@ flat timing      ``flat_timing.<mode>.<corner>.rpt`` for
 record           ``readback.txt``, ``manifest.csv``
 ===============  ==========================================  ==========================================
 
+Here ``<mode>`` is one of the top's modes ``func``, ``shift``, ``capture`` and
+``mbist``.
+
 The GDS files are the ones that sign-off judged. The lane's abstract and timing
 models come from its last routed database with the router's estimate of its
-wires. The top's are written by the hand-off itself from the top's last database
-with sign-off's parasitics. Both are timed with the ``func`` constraints less
-``set_driving_cell``, whose delay would otherwise count into every arc, so the
-timing models cover ``func`` only, on ``clk`` and ``hclk``. The netlists and parasitics are those that the sign-off runs exported
-and extracted. Each mode's constraint file is the committed one with the
-project's own sourced files written in line. The top's ``func`` and ``mbist``
-files also carry the scan hop bounds and the top's slew limit, and ``shift`` and
-``capture`` the slew limit, which is the set of files that sign-off reads for
-each mode. The reports are copied from the sign-off runs, and the flat timing
-reports from the project's own checks on the sign-off runs' views.
+wires, timed in ``func``. The top's are written by the hand-off itself from the
+top's last database with sign-off's parasitics, one model for each mode and
+corner, each in a session of its own. ``func`` and ``mbist`` are timed on ``clk``
+and ``hclk``, and ``shift`` and ``capture`` on ``test_clk``, which then drives both
+trees. Every model is timed with its mode's constraints less
+``set_driving_cell``, whose delay would otherwise count into every arc, and the
+file beside it holds exactly those constraints. The ``shift`` and ``capture``
+models came out equal apart from their library names. The netlists and
+parasitics are those that the sign-off runs exported and extracted. The reports
+are copied from the sign-off runs, and the flat timing reports from the
+project's own checks on the sign-off runs' views.
+
+Every constraint file is plain SDC and reads without any other file. It holds
+one mode at one corner: the committed constraints with the project's own
+sourced files written in line, and for the top's ``func`` and ``mbist`` the scan
+hop bounds and the top's slew limit after them, for ``shift`` and ``capture`` the
+slew limit, which is the set of files that sign-off reads for each mode. Each
+port budget counts from ``-reference_pin``, the clock pin of the register that
+sign-off took as nearest the mean arrival of that clock for that mode and
+corner, read from sign-off's own record of the constraints. The pin differs
+between modes and corners, which is why there is a file for each corner. Two
+settings head every file, ``clock_tree_built``, which turns on propagated clocks,
+and for the top ``SIGNOFF_ROLE``, which picks the corner's side of the SRAM
+derate (see Limits of the checks).
 
 Every view is read back once, and a warning or error of the reading tool fails
 that view:
@@ -75,12 +90,16 @@ netlist       the router                      every instance links (the top agai
                                               netlist has both supply nets
 SPEF          the router, on a newly          every driven net that has a load is annotated
               linked netlist
-SDC           the router, on a newly          the file reads with propagated clocks and defines its
-              linked netlist                  clocks
+SDC           the router, on a newly          the file neither sources nor names another file, reads
+              linked netlist                  with propagated clocks and defines its clocks
 Liberty       the static timer                one instance in a wrapper has as many pins as the
                                               netlist has port bits, every clock pin gets a clock,
                                               and setup and hold paths run through it
 ============  ==============================  ======================================================
+
+``make handoff-selftest`` reads back the lane's ``func`` constraints as release 1.0
+delivered them, which still source the sign-off command's SDC library, and
+passes only when that file fails and the plain file of the same mode reads.
 
 ``manifest.csv`` gives each file's size, SHA-256, the commit and whether the tree
 was clean, what made the file and from which source, whether that source is the
@@ -186,21 +205,45 @@ mean arrival of ``hclk`` (``func``)                4.899        2.661        1.7
 mean arrival of ``test_clk`` (``shift``)           7.000        3.787        2.413        sign-off, TS2
 ``clk`` port registers, farthest from the mean     0.226        0.141        0.094        sign-off, TS1
 ``hclk`` port registers, farthest from the mean    0.087        0.055        0.035        sign-off, TS1
-``clk`` insertion over every flop and macro        4.689 to     not          1.701 to     clock tree check,
-clock pin, earliest to latest                      5.408        measured     1.894        TS2
-``clk`` insertion inside a lane, at most           2.906        not          1.072        clock tree check,
-                                                                measured                  TS2
-``clk`` skew over both levels                      0.686        not          0.183        clock tree check,
-                                                                measured                  TS2
+``clk`` insertion over every flop and macro        4.689 to     2.588 to     1.701 to     clock tree check,
+clock pin, earliest to latest                      5.408        2.946        1.894        TS2
+``clk`` insertion inside a lane, at most           2.906        1.616        1.072        clock tree check,
+                                                                                          TS2
+``clk`` skew over both levels                      0.686        0.342        0.183        clock tree check,
+                                                                                          TS2
 mean arrival of the lane's ``clk`` from its pin    2.658        1.482        0.992        sign-off, L6
 =================================================  ===========  ===========  ===========  ==================
 
-The clock tree check runs flat across both levels at ss and ff only, so it gives
-no tt figures. Its insertion is the late arrival, its skew the spread of arrivals
+The clock tree check runs flat across both levels at ss, tt and ff on sign-off's
+parasitics. Its insertion is the late arrival, its skew the spread of arrivals
 midway between early and late. Sign-off's mean arrival is also taken midway
 between early and late, over the top's own registers, with each lane and macro
 left out as a block. At ss (TS2) the skew runs from a flop of lane 0 to the
 ``clk0`` pin of stack 2's slot 1 macro, 14 ps within the limit.
+
+In ``shift`` ``test_clk`` drives both trees through their muxes. The clock tree
+check reports them there without a limit. The main tree holds every flop of
+both levels and the 24 macro clock pins (22,865 sinks, with the scan shadow
+registers), and the fabric tree the 100 ``hclk`` flops. A sink is counted to the
+tree whose mux takes its clock away when that mux's arcs are disabled. The
+offset is the fabric tree's mean arrival less the main tree's, with the range
+over any pair of sinks in parentheses.
+
+=====================================  ==================  ==================  ==================
+Figure (ns), ``shift``, TS2            ss                  tt                  ff
+=====================================  ==================  ==================  ==================
+main tree insertion                    6.936 to 7.655      3.772 to 4.131      2.418 to 2.611
+main tree skew                         0.686               0.342               0.183
+fabric tree insertion                  6.185 to 6.192      3.336 to 3.341      2.183 to 2.187
+fabric tree skew                       0.007               0.005               0.004
+offset of the fabric tree              -0.920 (-1.400 to   -0.523 (-0.758 to   -0.291 (-0.407 to
+                                       -0.708)             -0.411)             -0.220)
+=====================================  ==================  ==================  ==================
+
+The fabric tree therefore runs about 0.9 ns ahead of the main tree in ``shift``
+at ss, where in ``func`` the mean arrivals of ``clk`` and ``hclk`` agree within
+1 ps. Sign-off times the paths between the two trees in ``shift`` and
+``capture``.
 
 Port budgets
 ============
@@ -247,18 +290,14 @@ Pins                               Constraint
 ``test_mode``, ``scan_en``         static, set by case analysis in every mode
 =================================  =============================================
 
-The port files take the reference from ``at_mean_arrival``, a procedure of the
-sign-off command's SDC library, which they source as ``/opt/signoff/sdc.tcl``. Once
-the clock tree is built it returns ``-clock clk -reference_pin P``, where P is the
-clock pin of the register that stays nearest the mean arrival at every corner,
-and before the tree it returns ``-clock clk`` alone. The hand-off constraints keep that
-``source`` line, and the library belongs to the sign-off command and is not
-delivered with the block. A consumer must therefore either have that file or use
-the numbers. Without it, write ``-clock`` with the clock's name in place of
-``{*}$main``, ``{*}$fabric`` or ``{*}$test``, and at each corner add the mean
-arrival from the table under Clocks to every input delay, maximum and minimum, and
-subtract it from every output delay. The lane's constraints use the same procedure, and its mean
-arrival is the last row of that table.
+The committed port files take the reference from ``at_mean_arrival``, a
+procedure of the sign-off command's SDC library, which the flow and sign-off
+read. Once the clock tree is built it returns ``-clock clk -reference_pin P``,
+where P is the clock pin of the register that stays nearest the mean arrival,
+and before the tree it returns ``-clock clk`` alone. The hand-off constraints
+name P itself for each mode and corner (see Hand-off), so they need no file of
+the sign-off command. The lane's constraints use the same procedure, and its
+mean arrival is the last row of the table under Clocks.
 
 The lane's own port budgets, which split each path across its boundary between
 the top and the lane, are derived in the design specification, section Lane port
@@ -448,8 +487,6 @@ Limits of the checks
   both in TS2.
 - The testbench never runs ``test_mode`` and never toggles ``test_clk``. Shift is
   simulated on the final layouts, capture is only timed.
-- The hand-off SDC files source the sign-off command's SDC library for
-  ``at_mean_arrival`` (see Port budgets).
 
 RTL freeze
 ==========
