@@ -4,3 +4,6 @@
 # too, uses the same one.
 PNR_THREADS := 4
 PNR = FLOW_HOOKS=tools laypnr -threads $(PNR_THREADS) -no_splash -exit
+
+# A stage's hook is one of its inputs, so that a changed setting redoes the stage
+flow_hooks = $(wildcard tools/pnr_$(1).tcl)
