@@ -47,7 +47,7 @@ endef
 # $(1) level, $(2) stage, $(3) the stage before it
 define flow_stage
 build/$(1)/pnr/$(2).inputs: flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(FLOW_COMMON) $($(1)_inputs) \
-	$(if $(3),build/$(1)/pnr/$(3).odb) FORCE
+	$(call flow_hooks,$(2)) $(if $(3),build/$(1)/pnr/$(3).odb) FORCE
 	$$(hash_inputs)
 
 build/$(1)/pnr/$(2).odb: build/$(1)/pnr/$(2).inputs

@@ -3,9 +3,9 @@ source flow/common/antenna.tcl
 
 open_stage route
 
-# Diodes where the sign-off view of the rules still finds a gate over a limit
-add_diodes $build_dir/reports/antenna_gates.txt
-detailed_route -output_drc $build_dir/reports/antenna_drc.rpt
+# Diodes and buffers in rounds, checked with the views that sign-off reads
+antenna_rounds $build_dir/reports/antenna_gates.txt {}
+
 filler_placement sky130_fd_sc_hd__fill_*
 global_connect
 check_placement

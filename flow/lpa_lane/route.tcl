@@ -20,7 +20,9 @@ estimate_parasitics -global_routing
 # Setup is repaired with 0.05 ns in hand: the second global route and the diodes after it moved the worst path
 # of the widened lane from 0 to -0.01 ns.
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
+set hold_options {}
+run_hook route
+repair_timing -hold -hold_margin 0.05 {*}$hold_options
 repair_design
 set_placement_padding -masters $npc_masters -left 1 -right 1
 detailed_placement
@@ -30,9 +32,11 @@ check_placement
 # The widened lane filled one edge beside the memory channel pins to one track past the met2 reserve.
 global_route_clean $build_dir/reports/congestion.rpt {met1 0.05 met2 0.05}
 estimate_parasitics -global_routing
-# Diodes alone, with a wide margin: the router's load gates and repeaters for antennas come after the last slew repair and broke
-# the slew and capacitance limits. The antenna stage adds the diodes that its check still asks for.
-repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 75
+# Diodes alone: the router's load gates and repeaters for antennas come after the last slew repair and broke
+# the slew and capacitance limits. The antenna stage adds what its check still asks for. A margin of 75 put 830
+# diodes on the routed lane of run L4, 712 of them on nets that pass the sign-off rules without one, so the lane
+# takes the top's margin of 10.
+repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 10
 
 # Detailed route
 detailed_route -output_drc $build_dir/reports/route_drc.rpt

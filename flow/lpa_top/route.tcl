@@ -15,7 +15,9 @@ global_route -congestion_report_file $build_dir/reports/congestion_first.rpt -al
 estimate_parasitics -global_routing
 repair_design -cap_margin 20
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+set hold_options {}
+run_hook route
+repair_timing -hold -hold_margin 0.05 {*}$hold_options
 set_placement_padding -masters $npc_masters -left 1 -right 1
 detailed_placement
 check_placement
