@@ -112,6 +112,7 @@ module lpa_resolve
   logic                     write_q;
   logic [PAL_ADDR_BITS-1:0] address_q;
   logic [CHANNEL_BITS-1:0]  colour_q;
+  logic                     write_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -121,7 +122,14 @@ module lpa_resolve
     end
   end
 
-  always_ff @(posedge clk) begin
+  lpa_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (pal_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     address_q <= pal_addr;
     colour_q <= pal_data;
   end
@@ -205,15 +213,20 @@ module lpa_resolve
   logic [CLASS_BITS-1:0]          source_class [SLOTS];
   logic                           stage3_last;
   logic                           stage4_last;
+  logic                           stage1_any;
+  logic                           count_clk;
+  logic                           weight_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stage1_any <= 1'b0;
       stage1_last <= 1'b0;
       stage2_last <= 1'b0;
       stage3_last <= 1'b0;
       stage4_last <= 1'b0;
       pix_valid <= 1'b0;
     end else begin
+      stage1_any <= pass_any;
       stage1_last <= pass_valid[PASSES-1];
       stage2_last <= stage1_last;
       stage3_last <= stage2_last;
@@ -222,15 +235,33 @@ module lpa_resolve
     end
   end
 
+  // Every pass loads the shared stages, and the later passes load the same slots again.
+  lpa_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (pass_any),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  lpa_clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (stage1_any),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic [SLOT_BITS-1:0] word;
 
     assign word = source_slots[slot*SLOT_BITS +: SLOT_BITS];
     assign source_class[slot] = word[SLOT_CLASS_LSB +: CLASS_BITS];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge count_clk) begin
       stage1_count[slot] <= popcount(word[SLOT_MASK_LSB +: SAMPLES]);
       stage1_intensity[slot] <= word[SLOT_INTENSITY_BITS-1:0];
+    end
+
+    always_ff @(posedge weight_clk) begin
       stage2_weight[slot] <= weight_of(stage1_intensity[slot], stage1_count[slot]);
     end
   end
@@ -261,6 +292,10 @@ module lpa_resolve
     logic [SCALED_BITS-1:0]  stage4_carries;
     logic [SCALED_BITS:0]    scaled_wide;
     logic [SCALED_BITS-1:0]  scaled;
+    logic                    stage1_clk;
+    logic                    stage2_clk;
+    logic                    stage3_clk;
+    logic                    stage4_clk;
 
     // At two datapaths the second pass has a single channel.
     assign channel_wide = 3'(pass_index) * 3'(DATAPATHS) + 3'(datapath);
@@ -281,17 +316,61 @@ module lpa_resolve
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Stage gates, each opened by the valid of the stage ahead
+    lpa_clock_gate u_stage1_gate (
+      .clk         (clk),
+      .enable      (active),
+      .test_enable (scan_en),
+      .gated_clk   (stage1_clk)
+    );
+
+    lpa_clock_gate u_stage2_gate (
+      .clk         (clk),
+      .enable      (stage1_valid),
+      .test_enable (scan_en),
+      .gated_clk   (stage2_clk)
+    );
+
+    lpa_clock_gate u_stage3_gate (
+      .clk         (clk),
+      .enable      (stage2_valid),
+      .test_enable (scan_en),
+      .gated_clk   (stage3_clk)
+    );
+
+    lpa_clock_gate u_stage4_gate (
+      .clk         (clk),
+      .enable      (stage3_valid),
+      .test_enable (scan_en),
+      .gated_clk   (stage4_clk)
+    );
+
+    always_ff @(posedge stage1_clk) begin
       stage1_channel <= channel;
+    end
+
+    always_ff @(posedge stage2_clk) begin
       stage2_channel <= stage1_channel;
+    end
+
+    always_ff @(posedge stage3_clk) begin
       stage3_channel <= stage2_channel;
+    end
+
+    always_ff @(posedge stage4_clk) begin
       stage4_channel <= stage3_channel;
     end
 
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage1_clk) begin
         stage1_colour[slot] <= palette[source_class[slot]][channel];
+      end
+
+      always_ff @(posedge stage2_clk) begin
         stage2_colour[slot] <= stage1_colour[slot];
+      end
+
+      always_ff @(posedge stage3_clk) begin
         stage3_product[slot] <= product(stage2_weight[slot], stage2_colour[slot]);
       end
     end
@@ -316,7 +395,7 @@ module lpa_resolve
     // upper 21 bits are added in the next stage.
     assign low = {1'b0, sum2[SCALE_SHIFT-1:0]} + {1'b0, carry2[SCALE_SHIFT-1:0]};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage4_clk) begin
       stage4_carry <= low[SCALE_SHIFT];
       stage4_sum <= sum2[TOTAL_BITS-1:SCALE_SHIFT];
       stage4_carries <= carry2[TOTAL_BITS-1:SCALE_SHIFT];
@@ -333,14 +412,35 @@ module lpa_resolve
   end
 
   // Output registers, one writer per channel and cycle
-  always_ff @(posedge clk) begin
-    for (int datapath = 0; datapath < DATAPATHS; datapath++) begin
-      for (int channel = 0; channel < CHANNELS; channel++) begin
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_pixel
+    logic                    load;
+    logic [CHANNEL_BITS-1:0] value;
+    logic                    pixel_clk;
+    logic [CHANNEL_BITS-1:0] pixel;
+
+    always_comb begin
+      load = 1'b0;
+      value = result[0];
+      for (int datapath = 0; datapath < DATAPATHS; datapath++) begin
         if (result_valid[datapath] && result_channel[datapath] == 2'(channel)) begin
-          pix_data[channel*CHANNEL_BITS +: CHANNEL_BITS] <= result[datapath];
+          load = 1'b1;
+          value = result[datapath];
         end
       end
     end
+
+    lpa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (pixel_clk)
+    );
+
+    always_ff @(posedge pixel_clk) begin
+      pixel <= value;
+    end
+
+    assign pix_data[channel*CHANNEL_BITS +: CHANNEL_BITS] = pixel;
   end
 
   assign busy = pass_any | stage1_last | stage2_last | stage3_last | stage4_last;
