@@ -8,6 +8,7 @@ module lpa_hazard
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   // Issue candidates
   input  logic                     head_valid,
@@ -65,6 +66,7 @@ module lpa_hazard
   logic                      i_drain;
   logic [QUAD_BITS-1:0]      i_quad;
   logic [ENTRY_QUAD_LSB-1:0] i_fields;
+  logic                      i_fields_clk;
 
   assign head_quad = head_entry[ENTRY_QUAD_LSB +: QUAD_BITS];
   assign stall = i_valid & (i_quad == head_quad);
@@ -96,7 +98,14 @@ module lpa_hazard
     end
   end
 
-  always_ff @(posedge clk) begin
+  lpa_clock_gate u_i_fields_gate (
+    .clk         (clk),
+    .enable      (head_issue),
+    .test_enable (scan_en),
+    .gated_clk   (i_fields_clk)
+  );
+
+  always_ff @(posedge i_fields_clk) begin
     i_fields <= head_entry[ENTRY_QUAD_LSB-1:0];
   end
 
@@ -107,6 +116,9 @@ module lpa_hazard
   logic [QUAD_BITS-1:0]      r_quad;
   logic [ENTRY_QUAD_LSB-1:0] r_fields;
   logic [MEMS*SLOT_BITS-1:0] read_capture;
+  logic                      r_fields_clk;
+  logic                      c_fields_clk;
+  logic                      capture_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,9 +140,40 @@ module lpa_hazard
 
   always_ff @(posedge clk) begin
     r_quad <= i_quad;
-    r_fields <= i_fields;
     c_quad <= r_quad;
+  end
+
+  // Fragment fields move only with a fragment, and read data only with an item in R
+  lpa_clock_gate u_r_fields_gate (
+    .clk         (clk),
+    .enable      (i_fragment),
+    .test_enable (scan_en),
+    .gated_clk   (r_fields_clk)
+  );
+
+  lpa_clock_gate u_c_fields_gate (
+    .clk         (clk),
+    .enable      (r_fragment),
+    .test_enable (scan_en),
+    .gated_clk   (c_fields_clk)
+  );
+
+  lpa_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (r_valid),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge r_fields_clk) begin
+    r_fields <= i_fields;
+  end
+
+  always_ff @(posedge c_fields_clk) begin
     c_fields <= r_fields;
+  end
+
+  always_ff @(posedge capture_clk) begin
     read_capture <= mem_read_data;
   end
 
@@ -144,6 +187,9 @@ module lpa_hazard
   logic                   last1_valid;
   logic [QUAD_BITS-1:0]   last1_quad;
   logic [2*SLOT_BITS-1:0] last1_slots;
+  logic                   write_clk;
+  logic                   last0_clk;
+  logic                   last1_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,10 +205,37 @@ module lpa_hazard
     end
   end
 
-  always_ff @(posedge clk) begin
+  lpa_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (m2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  lpa_clock_gate u_last0_gate (
+    .clk         (clk),
+    .enable      (slot_write),
+    .test_enable (scan_en),
+    .gated_clk   (last0_clk)
+  );
+
+  lpa_clock_gate u_last1_gate (
+    .clk         (clk),
+    .enable      (last0_valid),
+    .test_enable (scan_en),
+    .gated_clk   (last1_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     slot_data <= m2_slots;
+  end
+
+  always_ff @(posedge last0_clk) begin
     last0_quad <= slot_addr;
     last0_slots <= slot_data;
+  end
+
+  always_ff @(posedge last1_clk) begin
     last1_quad <= last0_quad;
     last1_slots <= last0_slots;
   end

@@ -114,6 +114,7 @@ module lpa_lane
   lpa_hazard u_hazard (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .head_valid      (head_valid),
     .head_entry      (head_entry),
     .head_issue      (head_issue),
