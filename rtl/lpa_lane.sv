@@ -159,6 +159,7 @@ module lpa_lane
   lpa_merge u_merge (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .c_valid        (c_valid),
     .c_fragment     (c_fragment),
     .c_quad         (c_quad),

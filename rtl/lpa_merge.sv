@@ -8,6 +8,7 @@ module lpa_merge
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // C stage
   input  logic                      c_valid,
@@ -96,6 +97,7 @@ module lpa_merge
   logic [SAMPLES-1:0]        m1_mask;
   logic                      m1_hidden;
   logic [2*SLOT_BITS-1:0]    m1_stored;
+  logic                      m1_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,6 +111,17 @@ module lpa_merge
 
   always_ff @(posedge clk) begin
     m1_quad <= c_quad;
+  end
+
+  // Clear and drain items write zeros, so only a fragment loads the merge operands.
+  lpa_clock_gate u_m1_gate (
+    .clk         (clk),
+    .enable      (c_fragment),
+    .test_enable (scan_en),
+    .gated_clk   (m1_clk)
+  );
+
+  always_ff @(posedge m1_clk) begin
     m1_class <= c_class;
     m1_intensity <= c_intensity;
     m1_mask <= c_visible_mask;
@@ -162,6 +175,7 @@ module lpa_merge
   weakness_t                      m2_weak0;
   weakness_t                      m2_weak1;
   weakness_t                      m2_weak_new;
+  logic                           m2_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -175,6 +189,16 @@ module lpa_merge
 
   always_ff @(posedge clk) begin
     m2_quad <= m1_quad;
+  end
+
+  lpa_clock_gate u_m2_gate (
+    .clk         (clk),
+    .enable      (m1_fragment),
+    .test_enable (scan_en),
+    .gated_clk   (m2_clk)
+  );
+
+  always_ff @(posedge m2_clk) begin
     m2_keep <= ~m1_hidden;
     m2_hit0 <= hit0;
     m2_hit1 <= hit1;
