@@ -67,6 +67,8 @@ module lpa_lane_ctrl
   logic                  end_q;
   logic [ENTRY_BITS-1:0] entry0_q;
   logic [ENTRY_BITS-1:0] entry1_q;
+  logic                  entry0_clk;
+  logic                  entry1_clk;
   logic                  init_start_q;
   logic                  drain_start_q;
   logic                  drain_hold_q;
@@ -87,8 +89,25 @@ module lpa_lane_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  lpa_clock_gate u_entry0_gate (
+    .clk         (clk),
+    .enable      (frag_write[0]),
+    .test_enable (scan_en),
+    .gated_clk   (entry0_clk)
+  );
+
+  lpa_clock_gate u_entry1_gate (
+    .clk         (clk),
+    .enable      (frag_write[1]),
+    .test_enable (scan_en),
+    .gated_clk   (entry1_clk)
+  );
+
+  always_ff @(posedge entry0_clk) begin
     entry0_q <= frag_entry0;
+  end
+
+  always_ff @(posedge entry1_clk) begin
     entry1_q <= frag_entry1;
   end
 
@@ -162,6 +181,7 @@ module lpa_lane_ctrl
   logic head_marker;
   logic head_pop;
   logic head_load;
+  logic head_clk;
 
   assign head_valid = head_full & ~head_marker;
   assign head_pop = head_issue | (head_full & head_marker);
@@ -180,10 +200,15 @@ module lpa_lane_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_entry <= stored[read_pointer][ENTRY_BITS-1:0];
-    end
+  lpa_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_entry <= stored[read_pointer][ENTRY_BITS-1:0];
   end
 
   // Pointers, count and room
