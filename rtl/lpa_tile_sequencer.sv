@@ -10,6 +10,7 @@ module lpa_tile_sequencer
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // Surface port
   input  logic                         surf_valid,
@@ -106,6 +107,10 @@ module lpa_tile_sequencer
   logic [POINTER_BITS-1:0]  write_pointer;
   logic [POINTER_BITS-1:0]  read_pointer;
   logic [COUNT_BITS-1:0]    store_count;
+
+  logic                     surface_clk;
+  logic                     pixel_load;
+  logic                     pixel_clk;
 
   logic [CREDIT_BITS-1:0]   credits;
   logic [DRAIN_LATENCY:0]   issue_window;
@@ -235,7 +240,14 @@ module lpa_tile_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  lpa_clock_gate u_surface_gate (
+    .clk         (clk),
+    .enable      (surf_take),
+    .test_enable (scan_en),
+    .gated_clk   (surface_clk)
+  );
+
+  always_ff @(posedge surface_clk) begin
     lane_surf_data <= surf_data;
   end
 
@@ -278,13 +290,26 @@ module lpa_tile_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < STORE_DEPTH; entry++) begin
-      if (store_write && write_pointer == POINTER_BITS'(entry)) begin
-        store_data[entry] <= lane_pix_data;
-        store_last[entry] <= arrival_last;
-      end
+  // Store entries, each clocked only by its own write
+  for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_store
+    logic                  entry_clk;
+    logic [QUAD_WIDTH-1:0] entry_data;
+    logic                  entry_last;
+
+    lpa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (store_write & (write_pointer == POINTER_BITS'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= lane_pix_data;
+      entry_last <= arrival_last;
     end
+
+    assign store_data[entry] = entry_data;
+    assign store_last[entry] = entry_last;
   end
 
   // Pixel port register
@@ -306,12 +331,17 @@ module lpa_tile_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store_read) begin
-      pix_data <= store_data[read_pointer];
-    end else if (head_free && arrival) begin
-      pix_data <= lane_pix_data;
-    end
+  assign pixel_load = store_read | (head_free & arrival);
+
+  lpa_clock_gate u_pixel_gate (
+    .clk         (clk),
+    .enable      (pixel_load),
+    .test_enable (scan_en),
+    .gated_clk   (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
+    pix_data <= store_read ? store_data[read_pointer] : lane_pix_data;
   end
 
   // Drain credits

@@ -235,6 +235,7 @@ module lpa_top
   lpa_tile_sequencer u_sequencer (
     .clk              (clk_core),
     .rst_n            (rst_core_n),
+    .scan_en          (scan_en),
     .surf_valid       (surf_valid),
     .surf_ready       (surf_ready),
     .surf_data        (surf_data),
