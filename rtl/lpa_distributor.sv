@@ -10,6 +10,7 @@ module lpa_distributor
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // Fragment port
   input  logic                         frag_valid,
@@ -75,13 +76,23 @@ module lpa_distributor
     end
   end
 
-  always_ff @(posedge clk) begin
-    held_fragment[0] <= frag_data[0 +: KEPT_BITS];
-    held_fragment[1] <= frag_data[FRAG_BITS +: KEPT_BITS];
-  end
-
   // Entry format and lane choice
   for (genvar k = 0; k < 2; k++) begin : g_fragment
+    logic                 held_clk;
+    logic [KEPT_BITS-1:0] fragment_q;
+
+    lpa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (port_take & frag_keep[k]),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      fragment_q <= frag_data[k*FRAG_BITS +: KEPT_BITS];
+    end
+
+    assign held_fragment[k] = fragment_q;
     assign x[k] = held_fragment[k][FRAG_PIXEL_LSB +: COORD_BITS];
     assign y[k] = held_fragment[k][FRAG_PIXEL_LSB+COORD_BITS +: COORD_BITS];
     assign entry[k] = {y[k][4:1], x[k][4:1], held_fragment[k][ENTRY_QUAD_LSB-1:0]};
@@ -106,11 +117,37 @@ module lpa_distributor
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_entry0[lane*ENTRY_BITS +: ENTRY_BITS] <= to_lane[0][lane] ? entry[0] : entry[1];
-      lane_entry1[lane*ENTRY_BITS +: ENTRY_BITS] <= entry[1];
+  // Each lane's entries clock only when written, entry 1 only with entry 0
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_entry
+    logic                  entry0_clk;
+    logic                  entry1_clk;
+    logic [ENTRY_BITS-1:0] entry0_q;
+    logic [ENTRY_BITS-1:0] entry1_q;
+
+    lpa_clock_gate u_entry0_gate (
+      .clk         (clk),
+      .enable      (to_lane[0][lane] | to_lane[1][lane]),
+      .test_enable (scan_en),
+      .gated_clk   (entry0_clk)
+    );
+
+    lpa_clock_gate u_entry1_gate (
+      .clk         (clk),
+      .enable      (to_lane[0][lane] & to_lane[1][lane]),
+      .test_enable (scan_en),
+      .gated_clk   (entry1_clk)
+    );
+
+    always_ff @(posedge entry0_clk) begin
+      entry0_q <= to_lane[0][lane] ? entry[0] : entry[1];
     end
+
+    always_ff @(posedge entry1_clk) begin
+      entry1_q <= entry[1];
+    end
+
+    assign lane_entry0[lane*ENTRY_BITS +: ENTRY_BITS] = entry0_q;
+    assign lane_entry1[lane*ENTRY_BITS +: ENTRY_BITS] = entry1_q;
   end
 
   // Tile-end marker

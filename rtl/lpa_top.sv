@@ -217,6 +217,7 @@ module lpa_top
   lpa_distributor u_distributor (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .frag_valid    (frag_valid),
     .frag_ready    (frag_ready),
     .frag_data     (frag_data),
