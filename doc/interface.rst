@@ -75,6 +75,10 @@ cycle it offers a beat until the beat transfers, and must not wait for ready
 before raising valid. Ready may rise or fall in any cycle, and every ready and
 valid that the block drives comes from a flop.
 
+Data is defined only while its valid is high. While ``pix_valid`` is low the
+block holds ``pix_data`` at the last quad it offered (unknown after a reset until
+the first), and a sink must not rely on that value.
+
 The fragment port takes beats only in the FRAGMENT phase. A beat may carry zero,
 one or two fragments, in any pixel order and any number per pixel. The beat with
 ``frag_last`` ends the tile's fragments, and ``frag_ready`` stays low from the
@@ -222,6 +226,13 @@ A drain reads quads 0 to 255 in order. A drain read issues in cycle c only if
 ``RESOLVE_CHANNELS`` = 3, every third cycle at 1). ``pix_valid`` rises exactly
 ``DRAIN_LATENCY`` cycles after the read issued, once per pixel, and the four lanes
 run in lockstep. ``surf_write`` comes only in the SURFACE and DRAIN phases.
+
+``frag_entry<k>``, ``surf_data`` and the words of ``mem_write_data`` carry data
+only in a cycle whose write bit is set, and ``pix_data`` only while ``pix_valid``
+is high. Their values in other cycles are free. The lane holds ``pix_data`` at
+the last pixel and the slot words of ``mem_write_data`` at the last write's data,
+and the top holds ``frag_entry<k>`` and ``surf_data`` at the last entry or beat
+written.
 
 Read data arrives after the falling edge of the cycle after the address, and the
 lane captures it at the next rising edge. The lane holds ``mem_read_enable[m]``

@@ -99,6 +99,70 @@ hold on the remaining paths with ``test_clk`` on both trees. The bridge's crossi
 paths carry a bound of one ``clk`` period in functional modes, so the added delay
 costs nothing there. The lane needs no capture mode, because it has one tree.
 
+Clock gating
+------------
+
+A register that loads only in some cycles is clocked through ``lpa_clock_gate``,
+which wraps the latch-based gate cell ``sky130_fd_sc_hd__sdlclkp_4``. Its test
+enable is tied to ``scan_en``, so every gated flop shifts in scan. The latch
+follows the enable while the clock is low, and the gate is clocked ahead of the
+flops behind it, so an enable must settle before the rising edge at the gate.
+Every enable below comes from flops, or from a port, through a few gates. The
+sequencer's store and pixel register enables are the longest, because they follow
+``pix_ready``.
+
+=====  ==============================================  ===============================
+Level  Gated register                                  Enable
+=====  ==============================================  ===============================
+top    ``u_regs`` palette word, one per class and      a write to that word
+       word
+top    ``u_regs`` drop counter of each lane            a drop of that lane, or
+                                                       DROP_CLEAR
+top    wrapper shadow register                         ``test_mode``
+top    wrapper BIST capture                            the BIST select
+top    ``u_distributor`` held fragment k               fragment k taken at the port
+top    ``u_distributor`` lane n ``entry0``             lane n written
+top    ``u_distributor`` lane n ``entry1``             lane n written with both
+                                                       fragments
+top    ``u_sequencer`` store entry e                   the output queue writes entry e
+top    ``u_sequencer`` ``pix_data``                    the pixel register loads, from
+                                                       the store or from the lanes
+top    ``u_sequencer`` ``lane_surf_data``              a surface beat taken
+lane   ``u_resolve`` palette copy, one per class and   a palette write to that class
+       channel                                         and channel
+lane   ``u_resolve`` palette write address and colour  ``pal_write``
+lane   ``u_resolve`` stage 1 count and intensity       any pass valid (a drain item at C)
+lane   ``u_resolve`` stage 2 weight                    the pass valid one cycle later
+lane   ``u_resolve`` datapath stage 1 (colour,         the pass valid, where the pass
+       channel)                                        uses that datapath
+lane   ``u_resolve`` datapath stages 2 to 4 (colour,   the valid of the stage before
+       product, sum and carries, channel)
+lane   ``u_resolve`` pixel channel c                   a result for channel c
+lane   ``u_ctrl`` queue entry                          a write to that entry
+lane   ``u_ctrl`` ``entry0_q`` and ``entry1_q``        ``frag_write[0]`` and
+                                                       ``frag_write[1]``
+lane   ``u_ctrl`` ``head_entry``                       a head load
+lane   ``u_hazard`` ``i_fields``                       a fragment issue
+lane   ``u_hazard`` ``r_fields`` and ``c_fields``      a fragment in I and in R
+lane   ``u_hazard`` ``read_capture``                   a valid item in R
+lane   ``u_hazard`` ``slot_data``                      a valid item in M2
+lane   ``u_hazard`` last writes 0 and 1 (quad and      a write in W, and a valid last
+       slots)                                          write 0
+lane   ``u_merge`` M1 operands (slots, class,          a fragment at C
+       intensity, mask, hidden)
+lane   ``u_merge`` M2 operands (weaknesses, slot       a fragment in M1
+       words, hits, free flags, merge fields)
+=====  ==============================================  ===============================
+
+A gated register holds its value while its enable is low, and nothing reads it in
+those cycles. The fragment fields, merge operands and read capture therefore keep
+the values of the last fragment or item, the slot words of the lane's
+``mem_write_data`` keep the last write's data between writes, and the lane's
+``frag_entry0``, ``frag_entry1`` and ``surf_data`` inputs keep the last entry or
+beat written. At both levels ``pix_data`` holds the last pixel while ``pix_valid``
+is low. Clear and drain items write zeros, so the merge operands are loaded only
+for fragments.
+
 Resets
 ------
 
