@@ -114,6 +114,7 @@ module lpa_lane
   lpa_hazard u_hazard (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .head_valid      (head_valid),
     .head_entry      (head_entry),
     .head_issue      (head_issue),
@@ -158,6 +159,7 @@ module lpa_lane
   lpa_merge u_merge (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .c_valid        (c_valid),
     .c_fragment     (c_fragment),
     .c_quad         (c_quad),

@@ -217,6 +217,7 @@ module lpa_top
   lpa_distributor u_distributor (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .frag_valid    (frag_valid),
     .frag_ready    (frag_ready),
     .frag_data     (frag_data),
@@ -235,6 +236,7 @@ module lpa_top
   lpa_tile_sequencer u_sequencer (
     .clk              (clk_core),
     .rst_n            (rst_core_n),
+    .scan_en          (scan_en),
     .surf_valid       (surf_valid),
     .surf_ready       (surf_ready),
     .surf_data        (surf_data),
