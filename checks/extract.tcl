@@ -26,10 +26,8 @@ write_verilog -remove_cells {
 
 # Parasitics, slow corner with the maximum RC and fast with the minimum
 if {$routed} {
-  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-  foreach {corner model} {ss_100C_1v60 max ff_n40C_1v95 min} {
-    extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$model.calibre
-    write_spef $out/$level.$corner.spef
+  foreach {corner flow_corner} {ss_100C_1v60 slow ff_n40C_1v95 fast} {
+    extract_routed $build_dir/$stage.def $flow_corner $out/$level.$corner.spef $block_lefs
   }
   set parasitics extracted
 } else {

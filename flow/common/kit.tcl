@@ -103,6 +103,30 @@ proc set_calibre_rc {} {
   }
 }
 
+# Parasitics of a routed layout at one corner
+# The router's own extraction reads long met3 and met4 wires 10 to 20% lighter than OpenRCX does with the same
+# rules, and so put the top's clock trunks and macro taps up to 0.35 ns early at ss against sign-off, which
+# runs OpenRCX. Routed layouts are therefore extracted by OpenRCX, in an OpenROAD session of their own that
+# reads the DEF with the flow's LEFs. The technology LEF gives each cut its resistance, as sign-off does.
+proc extract_routed {def corner spef block_lefs} {
+  set base [file rootname $spef]
+  set stream [open $base.tcl w]
+  foreach lef [list $::kit_cells/techlef/sky130_fd_sc_hd__nom.tlef $::kit_cells/lef/sky130_fd_sc_hd.lef \
+                 $::kit_cells/lef/sky130_ef_sc_hd.lef {*}$block_lefs] {
+    puts $stream [list read_lef $lef]
+  }
+  puts $stream [list read_def $def]
+  puts $stream "define_process_corner -ext_model_index 0 X"
+  puts $stream [list extract_parasitics -ext_model_file $::kit_rules/rules.openrcx.sky130A.$::corner_rules($corner).calibre]
+  puts $stream [list write_spef $spef]
+  close $stream
+
+  file delete $spef
+  if {[catch {exec openroad -no_splash -no_init -threads 1 -exit $base.tcl >& $base.log}] || ![file exists $spef]} {
+    error "extraction of $def at $corner failed, see $base.log"
+  }
+}
+
 proc site_size {} {
   foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $::site]
