@@ -2,6 +2,11 @@ source flow/lpa_lane/setup.tcl
 
 open_stage place
 
+# Clock gates keep the drive that the RTL gives them. Left free, the repairs of this stage shrank two thirds of
+# them to sdlclkp_1, which put up to 0.35 ns into a gated branch, and the tree builder then delayed every other
+# branch to match.
+set_dont_touch [get_cells -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
+
 # Clock tree
 set tree_options {}
 run_hook cts
