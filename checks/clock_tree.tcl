@@ -3,7 +3,7 @@
 source checks/flat_design.tcl
 
 set max_insertion 6.8
-set max_lane_insertion 3.0
+set max_lane_insertion 3.3
 set max_skew 0.7
 foreach {name variable} {CLOCK_MAX_INSERTION max_insertion CLOCK_MAX_LANE_INSERTION max_lane_insertion
                          CLOCK_MAX_SKEW max_skew} {

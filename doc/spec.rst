@@ -564,14 +564,21 @@ corners of a macro, so the tree reaches 24 macro pins.
 Rule                                                   Limit
 =====================================================  =========================
 insertion from ``clk`` to every flop and macro pin     at most 6.8 ns
-insertion inside a lane                                at most 3.0 ns, leaving
-                                                       3.8 ns for the top
+insertion inside a lane                                at most 3.3 ns, leaving
+                                                       3.5 ns for the top
 skew over all flops and macro clock pins               at most 0.7 ns
 every flop that captures a macro's ``dout1``           at most 0.2 ns after that
                                                        macro's ``clk1``
 every BIST flop that captures a macro's ``dout0``      at most 0.2 ns after that
                                                        macro's ``clk0``
 =====================================================  =========================
+
+The lane's share was 3.0 ns up to release 1.0. In release 1.1 clock gates cover
+nearly all of the lane's registers (4,205 of 4,381, against 2,232 before), and the
+tree builder balances every branch to the gated ones, which carry the gate cell on
+top of their buffers. That puts the lane's registers about 0.2 ns later, so the
+lane now has 3.3 ns. The top's 3.5 ns still covers its way to the lane pins, about
+2.5 ns at ss, and its macro taps, which follow the lane's registers.
 
 The last two rules hold per port at each corner. The macro holds its read data
 only briefly after the next rising edge and its Liberty has no arc for that, so
