@@ -230,7 +230,9 @@ run in lockstep. ``surf_write`` comes only in the SURFACE and DRAIN phases.
 ``frag_entry<k>``, ``surf_data`` and the words of ``mem_write_data`` carry data
 only in a cycle whose write bit is set, and ``pix_data`` only while ``pix_valid``
 is high. Their values in other cycles are free. The lane holds ``pix_data`` at
-the last pixel and the slot words of ``mem_write_data`` at the last write's data,
+each channel of ``pix_data`` at the last result for that channel (at three resolve
+channels that is the last pixel, at one or two channels it may mix two pixels)
+and the slot words of ``mem_write_data`` at the last write's data,
 and the top holds ``frag_entry<k>`` and ``surf_data`` at the last entry or beat
 written.
 

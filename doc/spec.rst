@@ -106,10 +106,16 @@ A register that loads only in some cycles is clocked through ``lpa_clock_gate``,
 which wraps the latch-based gate cell ``sky130_fd_sc_hd__sdlclkp_4``. Its test
 enable is tied to ``scan_en``, so every gated flop shifts in scan. The latch
 follows the enable while the clock is low, and the gate is clocked ahead of the
-flops behind it, so an enable must settle before the rising edge at the gate.
-Every enable below comes from flops, or from a port, through a few gates. The
-sequencer's store and pixel register enables are the longest, because they follow
-``pix_ready``.
+flops behind it, so an enable must settle before the rising edge at the gate,
+which comes earlier than at the flops by the gate's own branch. Most enables come
+from flops, through a few gates, and have nearly a cycle. The ones that come from
+a port are tighter, because the port budget has taken its part of the cycle
+first. At the top the surface data gate (``surf_valid``, 4.8 ns outside) is the
+tightest, since its 128 flops lie above all four lanes and its branch is long, then
+the fragment gates (``frag_valid``, 4.3 ns) and the sequencer's store and pixel
+register gates (``pix_ready``, 3.8 ns). In the lane, ``frag_write`` and
+``pal_write`` come from the north-edge pins with 6.0 ns outside. Sign-off times
+every gate's enable against its own clock pin.
 
 =====  ==============================================  ===============================
 Level  Gated register                                  Enable
@@ -467,7 +473,7 @@ sizes its own runs to make up the lanes' differences, so every chain has 1,433
 or 1,434 flops. A lockup latch (open while its launching clock is low) sits at
 every hop between clock trees: from the ``hclk`` flops to the ``clk`` flops, in
 front of lane 0, and at the end of each lane's part of the chain. The lane's own
-tree adds about 1 ns (ff) to 2.5 ns (ss) behind its clock pin, far more than the
+tree adds about 1.1 ns (ff) to 3.1 ns (ss) behind its clock pin, far more than the
 hold margin, so the lane boundaries count as hops between trees. The lockups add
 no shift cycle.
 
@@ -577,8 +583,12 @@ The lane's share was 3.0 ns up to release 1.0. In release 1.1 clock gates cover
 nearly all of the lane's registers (4,205 of 4,381, against 2,232 before), and the
 tree builder balances every branch to the gated ones, which carry the gate cell on
 top of their buffers. That puts the lane's registers about 0.2 ns later, so the
-lane now has 3.3 ns. The top's 3.5 ns still covers its way to the lane pins, about
-2.5 ns at ss, and its macro taps, which follow the lane's registers.
+lane now has 3.3 ns. The top's 3.5 ns covers its way from ``clk`` to the lane pins,
+about 2.5 ns at ss. The top's own flops and the macro pins are bounded by the
+6.8 ns limit, the skew limit and the capture rules below, not by a share, since
+the top balances them to the lanes' registers. The lanes' later registers move
+that common arrival by about 0.2 ns, and with it the clock reference that every
+port budget counts from, so the integration notes give the new figure.
 
 The last two rules hold per port at each corner. The macro holds its read data
 only briefly after the next rising edge and its Liberty has no arc for that, so
@@ -643,8 +653,9 @@ or go to flops in the north band, up to about 1.3 mm away for the distributor an
 sequencer and about 3 mm for the palette broadcast to lane 0. Memory signals cross
 the 40 um channel and run through a wrapper to pins at most about 1 mm away around
 the macro. The top's share covers its clock-to-output, that wire and up to 0.7 ns
-of skew. The lane's share covers only its pin-to-flop wire, which stays short
-because its port flops sit near their edge.
+of skew. The lane's share covers its pin-to-flop wire, which stays short because
+its port flops sit near their edge, and for ``frag_write`` and ``pal_write`` the
+lead of the gate that they enable over its flops.
 
 The table gives the delay outside the lane (its ``-max`` input and output delays)
 from the mean clock arrival. The minimum is 0 everywhere but on the read data, so
