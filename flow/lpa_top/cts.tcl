@@ -362,6 +362,75 @@ estimate_parasitics -placement
 set added [pad clktrunk_fabric $hclk_root [lindex $hclk_flops 0] [expr {$latest - $fabric_mean}] hclk]
 puts [format "tree: fabric clock %.3f ns against %.3f, %d buffers added" $fabric_mean $latest $added]
 
+# Test clock
+# In test mode test_clk reaches the main mux at the end of the port buffer's long clock wire, and the fabric mux
+# from the port buffer's net near the port, so the pad above, timed on hclk, leaves the two trees apart on
+# test_clk. The clock buffer beside the main mux is sized to bring them together, and where no size does,
+# buffers ahead of the test input of whichever mux comes early make up the rest, the last of them sized as well.
+# Sizes are timed on global routes: the placement estimates put a small buffer here up to 0.2 ns off, because
+# it also sharpens the edge that the long wire leaves. Each tree counts with the mean arrival of its flops, the
+# main tree's taken from every eighth top flop. These cells and their nets are kept from repair like the route's.
+read_sdc constraints/lpa_top/test_clock.sdc
+set main_flops {}
+foreach tap $taps {
+  lappend main_flops {*}$pins($tap)
+}
+set main_sample {}
+for {set i 0} {$i < [llength $main_flops]} {incr i 8} {
+  lappend main_sample [lindex $main_flops $i]
+}
+
+proc test_gap {corner} {
+  global main_sample hclk_flops
+  clear_route_markers
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set main [lmap pin $main_sample { midpoint $pin $corner test_clk }]
+  set fabric [lmap pin $hclk_flops { midpoint $pin $corner test_clk }]
+  return [expr {[tcl::mathop::+ {*}$main] / [llength $main] - [tcl::mathop::+ {*}$fabric] / [llength $fabric]}]
+}
+
+proc size_test_buffer {inst} {
+  set best ""
+  foreach size {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+                sky130_fd_sc_hd__clkbuf_16} {
+    replace_cell [$inst getName] $size
+    set gap [test_gap slow]
+    if {$best eq "" || abs($gap) < abs([lindex $best 1])} {
+      set best [list $size $gap]
+    }
+  }
+  replace_cell [$inst getName] [lindex $best 0]
+  puts [format "tree: test clock, %s %s, main tree %.3f ns after the fabric tree" [$inst getName] [lindex $best 0] \
+    [lindex $best 1]]
+  return [lindex $best 1]
+}
+
+set fabric_input [[$block findInst u_hclk_mux.u_cell] findITerm A1]
+set main_input [[$block findInst u_clk_mux.u_cell] findITerm A1]
+unset_dont_touch [get_nets [list [[$fabric_input getNet] getName] [[$main_input getNet] getName]]]
+unset_dont_touch [get_cells clktrunk_test*]
+set gap [size_test_buffer [[[$main_input getNet] getFirstOutput] getInst]]
+set added 0
+if {abs($gap) > 0.1} {
+  estimate_parasitics -placement
+  if {$gap > 0} {
+    set added [pad clktrunk_test_fabric $fabric_input [lindex $hclk_flops 0] $gap test_clk]
+    set early $fabric_input
+  } else {
+    set added [pad clktrunk_test_main $main_input [get_pins u_clk_mux.u_cell/X] [expr {-$gap}] test_clk]
+    set early $main_input
+  }
+  size_test_buffer [[[$early getNet] getFirstOutput] getInst]
+}
+puts [format "tree: test clock, %d buffers added, main tree %.3f ns (ff) after the fabric tree" $added [test_gap fast]]
+set test_cells [get_cells {test_clk_input* clktrunk_test*}]
+foreach net [get_nets -of_objects [get_pins -of_objects $test_cells]] {
+  [$block findNet [get_full_name $net]] setSigType CLOCK
+}
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $test_cells]]
+set_dont_touch $test_cells
+
 # Macro taps
 # Each wrapper's capture flops sit behind its capture clock gate, two tree buffers further on, and the lane's
 # read capture flops are balanced to the same time through the lane's view. Each macro gets a tap of three
