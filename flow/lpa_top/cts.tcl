@@ -363,13 +363,32 @@ set added [pad clktrunk_fabric $hclk_root [lindex $hclk_flops 0] [expr {$latest 
 puts [format "tree: fabric clock %.3f ns against %.3f, %d buffers added" $fabric_mean $latest $added]
 
 # Test clock
-# In test mode test_clk reaches the main mux at the end of the port buffer's long clock wire, and the fabric mux
-# from the port buffer's net near the port, so the pad above, timed on hclk, leaves the two trees apart on
-# test_clk. The clock buffer beside the main mux is sized to bring them together, and where no size does,
-# buffers ahead of the test input of whichever mux comes early make up the rest, the last of them sized as well.
-# Sizes are timed on global routes: the placement estimates put a small buffer here up to 0.2 ns off, because
-# it also sharpens the edge that the long wire leaves. Each tree counts with the mean arrival of its flops, the
-# main tree's taken from every eighth top flop. These cells and their nets are kept from repair like the route's.
+# In test mode the port buffer drives the main mux, 1.65 mm away below the clk pin, and the fabric mux near the
+# port. The long wire becomes a clock net from the port buffer, made a clkbuf_16, to a clock buffer beside the
+# main mux, and no repair may touch it: a slew buffer that the route stage once put halfway along it made the
+# main tree 0.29 ns (ff) late against the fabric tree in test mode. The fabric pad above is timed on hclk, so
+# the buffer beside the main mux is sized to bring the two trees together on test_clk, and where no size does,
+# buffers ahead of the test input of whichever mux comes early make up the rest, the last of them sized as
+# well. Sizes are timed on global routes: the placement estimates put a small buffer here up to 0.2 ns off,
+# because it also sharpens the edge that the long wire leaves. Each tree counts with the mean arrival of its
+# flops, the main tree's taken from every eighth top flop.
+set port_buffer [get_cells test_clk_input*]
+replace_cell [get_full_name $port_buffer] sky130_fd_sc_hd__clkbuf_16
+set mux_box [[$block findInst u_clk_mux.u_cell] getBBox]
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [list u_clk_mux.u_cell/A1] \
+  -location [list [microns [$mux_box xMin]] [microns [expr {2 * [$mux_box yMin] - [$mux_box yMax]}]]] \
+  -buffer_name clktrunk_test -net_name clktrunk_test
+
+# Nets of the test clock's cells
+proc test_clock_nets {} {
+  set cells [get_cells {test_clk_input* clktrunk_test*}]
+  foreach net [get_nets -of_objects [get_pins -of_objects $cells]] {
+    [[ord::get_db_block] findNet [get_full_name $net]] setSigType CLOCK
+  }
+  return [get_nets -of_objects [get_pins -of_objects $cells]]
+}
+test_clock_nets
+
 read_sdc constraints/lpa_top/test_clock.sdc
 set main_flops {}
 foreach tap $taps {
@@ -408,8 +427,6 @@ proc size_test_buffer {inst} {
 
 set fabric_input [[$block findInst u_hclk_mux.u_cell] findITerm A1]
 set main_input [[$block findInst u_clk_mux.u_cell] findITerm A1]
-unset_dont_touch [get_nets [list [[$fabric_input getNet] getName] [[$main_input getNet] getName]]]
-unset_dont_touch [get_cells clktrunk_test*]
 set gap [size_test_buffer [[[$main_input getNet] getFirstOutput] getInst]]
 set added 0
 if {abs($gap) > 0.1} {
@@ -424,12 +441,8 @@ if {abs($gap) > 0.1} {
   size_test_buffer [[[$early getNet] getFirstOutput] getInst]
 }
 puts [format "tree: test clock, %d buffers added, main tree %.3f ns (ff) after the fabric tree" $added [test_gap fast]]
-set test_cells [get_cells {test_clk_input* clktrunk_test*}]
-foreach net [get_nets -of_objects [get_pins -of_objects $test_cells]] {
-  [$block findNet [get_full_name $net]] setSigType CLOCK
-}
-set_dont_touch [get_nets -of_objects [get_pins -of_objects $test_cells]]
-set_dont_touch $test_cells
+set_dont_touch [test_clock_nets]
+set_dont_touch [get_cells {test_clk_input* clktrunk_test*}]
 
 # Macro taps
 # Each wrapper's capture flops sit behind its capture clock gate, two tree buffers further on, and the lane's
