@@ -362,6 +362,88 @@ estimate_parasitics -placement
 set added [pad clktrunk_fabric $hclk_root [lindex $hclk_flops 0] [expr {$latest - $fabric_mean}] hclk]
 puts [format "tree: fabric clock %.3f ns against %.3f, %d buffers added" $fabric_mean $latest $added]
 
+# Test clock
+# In test mode the port buffer drives the main mux, 1.65 mm away below the clk pin, and the fabric mux near the
+# port. The long wire becomes a clock net from the port buffer, made a clkbuf_16, to a clock buffer beside the
+# main mux, and no repair may touch it: a slew buffer that the route stage once put halfway along it made the
+# main tree 0.29 ns (ff) late against the fabric tree in test mode. The fabric pad above is timed on hclk, so
+# the buffer beside the main mux is sized to bring the two trees together on test_clk, and where no size does,
+# buffers ahead of the test input of whichever mux comes early make up the rest, the last of them sized as
+# well. Sizes are timed on global routes: the placement estimates put a small buffer here up to 0.2 ns off,
+# because it also sharpens the edge that the long wire leaves. Each tree counts with the mean arrival of its
+# flops, the main tree's taken from every eighth top flop.
+set port_buffer [get_cells test_clk_input*]
+replace_cell [get_full_name $port_buffer] sky130_fd_sc_hd__clkbuf_16
+set mux_box [[$block findInst u_clk_mux.u_cell] getBBox]
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [list u_clk_mux.u_cell/A1] \
+  -location [list [microns [$mux_box xMin]] [microns [expr {2 * [$mux_box yMin] - [$mux_box yMax]}]]] \
+  -buffer_name clktrunk_test -net_name clktrunk_test
+
+# Nets of the test clock's cells
+proc test_clock_nets {} {
+  set cells [get_cells {test_clk_input* clktrunk_test*}]
+  foreach net [get_nets -of_objects [get_pins -of_objects $cells]] {
+    [[ord::get_db_block] findNet [get_full_name $net]] setSigType CLOCK
+  }
+  return [get_nets -of_objects [get_pins -of_objects $cells]]
+}
+test_clock_nets
+
+read_sdc constraints/lpa_top/test_clock.sdc
+set main_flops {}
+foreach tap $taps {
+  lappend main_flops {*}$pins($tap)
+}
+set main_sample {}
+for {set i 0} {$i < [llength $main_flops]} {incr i 8} {
+  lappend main_sample [lindex $main_flops $i]
+}
+
+proc test_gap {corner} {
+  global main_sample hclk_flops
+  clear_route_markers
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set main [lmap pin $main_sample { midpoint $pin $corner test_clk }]
+  set fabric [lmap pin $hclk_flops { midpoint $pin $corner test_clk }]
+  return [expr {[tcl::mathop::+ {*}$main] / [llength $main] - [tcl::mathop::+ {*}$fabric] / [llength $fabric]}]
+}
+
+proc size_test_buffer {inst} {
+  set best ""
+  foreach size {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+                sky130_fd_sc_hd__clkbuf_16} {
+    replace_cell [$inst getName] $size
+    set gap [test_gap slow]
+    if {$best eq "" || abs($gap) < abs([lindex $best 1])} {
+      set best [list $size $gap]
+    }
+  }
+  replace_cell [$inst getName] [lindex $best 0]
+  puts [format "tree: test clock, %s %s, main tree %.3f ns after the fabric tree" [$inst getName] [lindex $best 0] \
+    [lindex $best 1]]
+  return [lindex $best 1]
+}
+
+set fabric_input [[$block findInst u_hclk_mux.u_cell] findITerm A1]
+set main_input [[$block findInst u_clk_mux.u_cell] findITerm A1]
+set gap [size_test_buffer [[[$main_input getNet] getFirstOutput] getInst]]
+set added 0
+if {abs($gap) > 0.1} {
+  estimate_parasitics -placement
+  if {$gap > 0} {
+    set added [pad clktrunk_test_fabric $fabric_input [lindex $hclk_flops 0] $gap test_clk]
+    set early $fabric_input
+  } else {
+    set added [pad clktrunk_test_main $main_input [get_pins u_clk_mux.u_cell/X] [expr {-$gap}] test_clk]
+    set early $main_input
+  }
+  size_test_buffer [[[$early getNet] getFirstOutput] getInst]
+}
+puts [format "tree: test clock, %d buffers added, main tree %.3f ns (ff) after the fabric tree" $added [test_gap fast]]
+set_dont_touch [test_clock_nets]
+set_dont_touch [get_cells {test_clk_input* clktrunk_test*}]
+
 # Macro taps
 # Each wrapper's capture flops sit behind its capture clock gate, two tree buffers further on, and the lane's
 # read capture flops are balanced to the same time through the lane's view. Each macro gets a tap of three
