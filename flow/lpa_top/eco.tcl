@@ -19,9 +19,10 @@ report_checks -scenes fast -path_delay min -group_path_count 20 -format end >> $
 # Repairs with incremental routing
 # Only the nets that repair touches lose their wires, and the router redoes them. Cells that repair left as
 # they were are locked while the new and resized ones are legalized, so that no routed neighbour moves.
-# Hold is repaired to 0.15 ns at the fast corner: the typical corner, which the flow does not time, read the
-# test-mode crossings 0.03 ns worse than the fast one, and the margin also covered the router's extraction,
-# which read the long clock wires 0.1 ns earlier than sign-off's.
+# Hold is repaired to 0.05 ns at the fast corner, since the typical corner, which the flow does not time, read
+# the test-mode crossings 0.03 ns worse than the fast one. The margin was 0.15 ns while the router's own
+# extraction read the long clock wires 0.1 ns earlier than sign-off's. With the same extraction as sign-off, that
+# margin put 1,789 hold buffers on 1,902 ends.
 remove_fillers
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
@@ -112,7 +113,7 @@ foreach macro [lmap cell [get_cells u_stack*.u_mem_*.u_sram.u_macro] { get_full_
 repair_timing -setup -setup_margin 0.05
 set hold_options {}
 run_hook eco
-repair_timing -hold -hold_margin 0.15 {*}$hold_options
+repair_timing -hold -hold_margin 0.05 {*}$hold_options
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
