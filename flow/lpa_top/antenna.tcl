@@ -11,13 +11,10 @@ filler_placement sky130_fd_sc_hd__fill_*
 global_connect
 check_placement
 
-# Timing of the saved stage on extracted wires
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+# Timing of the saved stage on extracted wires, extracted as sign-off does
+write_def $build_dir/antenna.def
 foreach corner $flow_corners {
-  extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$corner_rules($corner).calibre
-  write_spef $build_dir/reports/antenna_$corner.spef
-}
-foreach corner $flow_corners {
+  extract_routed $build_dir/antenna.def $corner $build_dir/reports/antenna_$corner.spef $block_lefs
   read_spef -corner $corner $build_dir/reports/antenna_$corner.spef
 }
 save_stage antenna
