@@ -2,18 +2,18 @@ name,figure,value
 lpa_lane,bench_cycles,6660
 lpa_lane,bench_drain_cycles,256
 lpa_lane,bench_fragments_per_kcycle,2000
-lpa_lane,cell_area_um2,235971
+lpa_lane,cell_area_um2,234877
 lpa_lane,core_area_um2,404388
 lpa_lane,die_area_um2,413602
 lpa_lane,excepted_endpoints,16
 lpa_lane,exceptions,4
-lpa_lane,hold_slack_ns,0.047873
+lpa_lane,hold_slack_ns,0.053959
 lpa_lane,period_ns,9.615
-lpa_lane,power_mw,23.9958
-lpa_lane,setup_slack_ns,0.411593
-lpa_lane,synth_cells,15333
-lpa_lane,timed_endpoints,18807
-lpa_lane,wire_length_um,808129
+lpa_lane,power_mw,10.1531
+lpa_lane,setup_slack_ns,0.500803
+lpa_lane,synth_cells,15200
+lpa_lane,timed_endpoints,18872
+lpa_lane,wire_length_um,812494
 lpa_top,bench_cycles,6660
 lpa_top,bench_drain_cycles,256
 lpa_top,bench_fragments_per_kcycle,2000
