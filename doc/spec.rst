@@ -110,12 +110,18 @@ flops behind it, so an enable must settle before the rising edge at the gate,
 which comes earlier than at the flops by the gate's own branch. Most enables come
 from flops, through a few gates, and have nearly a cycle. The ones that come from
 a port are tighter, because the port budget has taken its part of the cycle
-first. At the top the surface data gate (``surf_valid``, 4.8 ns outside) is the
-tightest, since its 128 flops lie above all four lanes and its branch is long, then
+first. At the top the surface data gates (``surf_valid``, 4.8 ns outside) are the
+tightest, then
 the fragment gates (``frag_valid``, 4.3 ns) and the sequencer's store and pixel
 register gates (``pix_ready``, 3.8 ns). In the lane, ``frag_write`` and
 ``pal_write`` come from the north-edge pins with 6.0 ns outside. Sign-off times
 every gate's enable against its own clock pin.
+
+The sequencer's wide registers span the die, because each lane's slice sits
+above or below that lane. With one gate for a whole store entry, the branch
+behind the gate reached 192 flops over 3 mm and came about 1.1 ns after every
+other branch of the top, and the tree then delayed everything else to match. So
+each of them has one gate for each lane's slice, all with the same enable.
 
 =====  ==============================================  ===============================
 Level  Gated register                                  Enable
@@ -130,10 +136,12 @@ top    ``u_distributor`` held fragment k               fragment k taken at the p
 top    ``u_distributor`` lane n ``entry0``             lane n written
 top    ``u_distributor`` lane n ``entry1``             lane n written with both
                                                        fragments
-top    ``u_sequencer`` store entry e                   the output queue writes entry e
-top    ``u_sequencer`` ``pix_data``                    the pixel register loads, from
-                                                       the store or from the lanes
-top    ``u_sequencer`` ``lane_surf_data``              a surface beat taken
+top    ``u_sequencer`` store entry e, one gate for     the output queue writes entry e
+       each lane's 48 bits
+top    ``u_sequencer`` ``pix_data``, one gate for      the pixel register loads, from
+       each lane's 48 bits                             the store or from the lanes
+top    ``u_sequencer`` ``lane_surf_data``, one gate    a surface beat taken
+       for each lane's 32 bits
 lane   ``u_resolve`` palette copy, one per class and   a palette write to that class
        channel                                         and channel
 lane   ``u_resolve`` palette write address and colour  ``pal_write``

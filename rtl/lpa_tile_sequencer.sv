@@ -108,9 +108,7 @@ module lpa_tile_sequencer
   logic [POINTER_BITS-1:0]  read_pointer;
   logic [COUNT_BITS-1:0]    store_count;
 
-  logic                     surface_clk;
   logic                     pixel_load;
-  logic                     pixel_clk;
 
   logic [CREDIT_BITS-1:0]   credits;
   logic [DRAIN_LATENCY:0]   issue_window;
@@ -240,15 +238,20 @@ module lpa_tile_sequencer
     end
   end
 
-  lpa_clock_gate u_surface_gate (
-    .clk         (clk),
-    .enable      (surf_take),
-    .test_enable (scan_en),
-    .gated_clk   (surface_clk)
-  );
+  // One gate for each lane's slice, so that each gate's flops lie within one lane's width
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_surface
+    logic surface_clk;
 
-  always_ff @(posedge surface_clk) begin
-    lane_surf_data <= surf_data;
+    lpa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (surf_take),
+      .test_enable (scan_en),
+      .gated_clk   (surface_clk)
+    );
+
+    always_ff @(posedge surface_clk) begin
+      lane_surf_data[lane*SURF_BITS +: SURF_BITS] <= surf_data[lane*SURF_BITS +: SURF_BITS];
+    end
   end
 
   // Output queue handshake
@@ -290,22 +293,30 @@ module lpa_tile_sequencer
     end
   end
 
-  // Store entries, each clocked only by its own write
+  // Store entries, each clocked only by its own write, with one gate for each lane's slice
   for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_store
-    logic                  entry_clk;
     logic [QUAD_WIDTH-1:0] entry_data;
     logic                  entry_last;
 
-    lpa_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (store_write & (write_pointer == POINTER_BITS'(entry))),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_slice
+      logic slice_clk;
 
-    always_ff @(posedge entry_clk) begin
-      entry_data <= lane_pix_data;
-      entry_last <= arrival_last;
+      lpa_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (store_write & (write_pointer == POINTER_BITS'(entry))),
+        .test_enable (scan_en),
+        .gated_clk   (slice_clk)
+      );
+
+      always_ff @(posedge slice_clk) begin
+        entry_data[lane*PIX_BITS +: PIX_BITS] <= lane_pix_data[lane*PIX_BITS +: PIX_BITS];
+      end
+
+      if (lane == 0) begin : g_last
+        always_ff @(posedge slice_clk) begin
+          entry_last <= arrival_last;
+        end
+      end
     end
 
     assign store_data[entry] = entry_data;
@@ -333,15 +344,20 @@ module lpa_tile_sequencer
 
   assign pixel_load = store_read | (head_free & arrival);
 
-  lpa_clock_gate u_pixel_gate (
-    .clk         (clk),
-    .enable      (pixel_load),
-    .test_enable (scan_en),
-    .gated_clk   (pixel_clk)
-  );
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pixel
+    logic pixel_clk;
 
-  always_ff @(posedge pixel_clk) begin
-    pix_data <= store_read ? store_data[read_pointer] : lane_pix_data;
+    lpa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pixel_load),
+      .test_enable (scan_en),
+      .gated_clk   (pixel_clk)
+    );
+
+    always_ff @(posedge pixel_clk) begin
+      pix_data[lane*PIX_BITS +: PIX_BITS] <= store_read ? store_data[read_pointer][lane*PIX_BITS +: PIX_BITS]
+                                                       : lane_pix_data[lane*PIX_BITS +: PIX_BITS];
+    end
   end
 
   // Drain credits
