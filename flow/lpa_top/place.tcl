@@ -25,6 +25,10 @@ set pin_box [[[ord::get_db_block] findBTerm test_clk] getBBox]
 insert_buffer -net test_clk -buffer_cell sky130_fd_sc_hd__clkbuf_4 -buffer_name test_clk_input -net_name test_clk_input \
   -location [list [ord::dbu_to_microns [$pin_box xMin]] [ord::dbu_to_microns [$pin_box yMin]]]
 
+# The nets between the input ports and their buffers are held, so that repair cannot take a port's buffer out
+# while it splits the port's net. It did so to hresetn in run T17 and left the port driving flops directly.
+set_dont_touch [get_nets -of_objects [get_ports -filter "direction == input"]]
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
