@@ -7,6 +7,18 @@ open_stage eco
 set antenna_lefs [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$sram.lef $lane_dir/lpa_lane.lef]
 antenna_rounds $build_dir/reports/antenna_gates.txt $antenna_lefs
 
+# Slew and load once more
+# The router's own cure of antenna violations in detailed routing can put in a repeater after the last slew
+# repair of the rounds. In run T18 one such repeater and a slew buffer on the net of a stack address register
+# left an inv_2 driving 270 fF, with 1.9 ns of slew at ss.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+set_placement_padding -masters $npc_masters -left 1 -right 1
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/antenna_drc.rpt
+
 filler_placement sky130_fd_sc_hd__fill_*
 global_connect
 check_placement
