@@ -7,12 +7,17 @@ open_stage eco
 set antenna_lefs [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$sram.lef $lane_dir/lpa_lane.lef]
 antenna_rounds $build_dir/reports/antenna_gates.txt $antenna_lefs
 
-# Slew and load once more
+# Slew and load once more, on extracted wires
 # The router's own cure of antenna violations in detailed routing can put in a repeater after the last slew
 # repair of the rounds. In run T18 one such repeater and a slew buffer on the net of a stack address register
-# left an inv_2 driving 270 fF, with 1.9 ns of slew at ss.
+# left an inv_2 driving 270 fF, with 1.9 ns of slew at ss, which the global-route estimates did not show.
+write_def $build_dir/antenna_repair.def
+foreach corner $flow_corners {
+  extract_routed $build_dir/antenna_repair.def $corner $build_dir/reports/antenna_repair_$corner.spef $block_lefs
+  read_spef -corner $corner $build_dir/reports/antenna_repair_$corner.spef
+}
+file delete $build_dir/antenna_repair.def
 global_route -start_incremental
-estimate_parasitics -global_routing
 repair_design
 set_placement_padding -masters $npc_masters -left 1 -right 1
 detailed_placement
