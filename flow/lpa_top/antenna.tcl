@@ -24,6 +24,24 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/antenna_drc.rpt
 
+# The nets that this repair changed are checked again, and a gate over a limit takes diodes. In run T19 the
+# rerouted net of one gate went over the met5 limit. The diodes of the rounds are renamed first, since the new
+# ones number from zero.
+write_def $build_dir/antenna_round.def
+set gates $build_dir/reports/antenna_gates_last.txt
+exec env ANTENNA_LEFS=$antenna_lefs ANTENNA_DEF=$build_dir/antenna_round.def ANTENNA_OUT=$gates \
+  openroad -no_splash -exit flow/antenna_check.tcl >@ stdout
+file delete $build_dir/antenna_round.def
+if {[file size $gates] > 0} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^antenna_diode_(\d+)$} [$inst getName] -> number]} {
+      $inst rename antenna_diode_4_$number
+    }
+  }
+  add_diodes $gates 0
+  detailed_route -output_drc $build_dir/reports/antenna_drc.rpt
+}
+
 filler_placement sky130_fd_sc_hd__fill_*
 global_connect
 check_placement
