@@ -8,10 +8,17 @@ sky130_fd_sc_hd cells for a main clock of 104 MHz. It holds the lane partition
 The chip sees only ``lpa_top``. The lane's views are delivered as well, because
 the block's timing and static drop are judged flat across both levels.
 
-Both levels passed their whole sign-off run, the lane in run L6 and the top in
-run TS2, and the project's checks across both levels pass on those runs'
-netlists and parasitics. Each figure names the run that made it. A figure of an
-earlier run (L4, TS1) is given only where the later runs did not measure it.
+These notes describe release 1.1, which is not signed off yet. The lane passed its
+whole sign-off run (L8), and the top passed every check of run TS7 but its record,
+which held an earlier layout's figures. The project's checks across both levels
+pass on those runs' netlists and parasitics but one: the SRAM path check at ss,
+where stack 2's slot 0 read capture flops are clocked 0.233 ns after the macro's
+clock against the 0.2 ns rule. Each figure names the run that made it. A
+figure of an earlier run (L6, TS2, TS1) is given only where the later runs did not
+measure it. Release 1.1 changed the clocking of the registers (clock gating),
+the clock reference of the port budgets, the hand-off constraints and the top's
+timing models, as the sections below give; the outlines, pins and budgets in
+ns are those of release 1.0.
 
 Hand-off
 ========
@@ -112,9 +119,9 @@ given. The hand-off is made on the build of a whole ``make signoff``.
 ==============================  ===============  ===============  ========================
 Worst slack (ns)                ``lpa_lane``     ``lpa_top``      both levels flat
 ==============================  ===============  ===============  ========================
-setup, ``func`` at ss           +0.412 (L6)      +0.521 (TS2)     +0.411 (TS2)
-hold, every mode and corner     +0.048 at ff     +0.062 at ff     +0.058 in ``shift`` and
-                                (L6)             (TS2)            ``capture`` at ff (TS2)
+setup, ``func`` at ss           +0.501 (L8)      +0.100 (TS7)     +0.238 (TS7)
+hold, every mode and corner     +0.054 at ff     +0.051 at ff     +0.051 at ff
+                                (L8)             (TS7)            (TS7)
 ==============================  ===============  ===============  ========================
 
 The level figures are sign-off's, one mode and corner at a time. The flat figures
@@ -156,8 +163,8 @@ The die and the core (the extent of the rows) of each level:
 ============  ================================  ======================================  ===========
 Level         Die (um)                          Core (um)                               Run
 ============  ================================  ======================================  ===========
-``lpa_top``   (0, 0) to (3,478.98, 1,648.32)    (2.76, 2.72) to (3,476.22, 1,645.60)    T14
-``lpa_lane``  (0, 0) to (299.92, 1,379.04)      (2.76, 2.72) to (297.16, 1,376.32)      L6
+``lpa_top``   (0, 0) to (3,478.98, 1,648.32)    (2.76, 2.72) to (3,476.22, 1,645.60)    T20
+``lpa_lane``  (0, 0) to (299.92, 1,379.04)      (2.76, 2.72) to (297.16, 1,376.32)      L8
 ============  ================================  ======================================  ===========
 
 The lane is sized for 60% utilization as routed. Its synthesized cells with
@@ -168,6 +175,11 @@ its synthesized cells without that growth, 264.96 um wide, and its routed cells
 filled 67.9% of the rows. The routed lane of L6 fills 60.0%. With four lanes
 34.96 um wider the top grew to 3,478.98 x 1,648.32 um (5.73 mm2, within the 7 mm2
 allowed).
+
+Release 1.1 keeps both outlines and both pin plans. Clock gating removed few
+cells from the lane (its routed cell area went from 235,971 to 234,877 um2), and
+the routed lane of L8 fills 59.7% of its rows, within the 1.5 points that the
+floorplan check allows, so the outline was not derived again.
 
 Clocks
 ======
@@ -187,39 +199,47 @@ The port budgets below count from the mean clock arrival at the block's
 registers, so the rasterizer and the frame blender must clock their own port
 registers at that arrival, and the AHB-Lite master at the mean arrival of
 ``hclk``. The design specification, section Clock plan, limits the insertion from
-``clk`` to every flop and macro clock pin to 6.8 ns, 3.0 ns of it inside a lane,
-and the skew to 0.7 ns.
+``clk`` to every flop and macro clock pin to 6.8 ns, 3.3 ns of it inside a lane
+(3.0 ns up to release 1.0), and the skew to 0.7 ns. In release 1.1 clock gates
+cover nearly every register, and the mean arrival at the top's registers, which
+the neighbours must match, is later than in release 1.0 by the figures below.
 
 ``hclk`` is asynchronous to ``clk``, and every functional path between the two
 domains passes the register bridge's synchronizers. The ``hclk`` tree is delayed
-at its root to the mean arrival of the ``clk`` tree, because in scan capture ``test_clk`` drives
-both trees and the paths between them must meet hold. ``test_clk`` replaces both
+at its root to about the mean arrival of the ``clk`` tree, because in scan capture
+``test_clk`` drives both trees and the paths between them must meet hold. Since
+release 1.1 its pad is matched on ``test_clk`` as well as on the two functional
+clocks, and in ``func`` the mean arrival of ``hclk`` is 0.29 ns after that of
+``clk`` at ss (TS7). ``test_clk`` replaces both
 clocks in shift and capture, and is driven at its port by a clock buffer.
 
 =================================================  ===========  ===========  ===========  ==================
 Figure (ns)                                        ss           tt           ff           Made by
 =================================================  ===========  ===========  ===========  ==================
-mean arrival of ``clk`` at the top's registers     4.900        2.684        1.746        sign-off, TS2
+mean arrival of ``clk`` at the top's registers     5.770        3.150        2.052        sign-off, TS7
 (``func``), the reference of the port budgets
-mean arrival of ``hclk`` (``func``)                4.899        2.661        1.770        sign-off, TS2
-mean arrival of ``test_clk`` (``shift``)           7.000        3.787        2.413        sign-off, TS2
+mean arrival of ``hclk`` (``func``)                6.061        3.288        2.183        sign-off, TS7
+mean arrival of ``test_clk`` (``shift``)           6.798        3.725        2.422        sign-off, TS7
 ``clk`` port registers, farthest from the mean     0.226        0.141        0.094        sign-off, TS1
 ``hclk`` port registers, farthest from the mean    0.087        0.055        0.035        sign-off, TS1
-``clk`` insertion over every flop and macro        4.689 to     2.588 to     1.701 to     clock tree check,
-clock pin, earliest to latest                      5.408        2.946        1.894        TS2
-``clk`` insertion inside a lane, at most           2.906        1.616        1.072        clock tree check,
-                                                                                          TS2
-``clk`` skew over both levels                      0.686        0.342        0.183        clock tree check,
-                                                                                          TS2
-mean arrival of the lane's ``clk`` from its pin    2.658        1.482        0.992        sign-off, L6
+``clk`` insertion over every flop and macro        5.607 to     3.063 to     2.018 to     clock tree check,
+clock pin, earliest to latest                      6.272        3.425        2.246        TS7
+``clk`` insertion inside a lane, at most           3.047        1.682        1.123        clock tree check,
+                                                                                          TS7
+``clk`` skew over both levels                      0.634        0.345        0.217        clock tree check,
+                                                                                          TS7
+mean arrival of the lane's ``clk`` from its pin    2.788        1.544        1.033        sign-off, L8
 =================================================  ===========  ===========  ===========  ==================
+
+In release 1.0 (TS2) the mean arrival of ``clk`` at the top's registers was
+4.900 ns at ss, 2.684 at tt and 1.746 at ff, so a neighbour clocked to those
+figures must move its port registers by the difference.
 
 The clock tree check runs flat across both levels at ss, tt and ff on sign-off's
 parasitics. Its insertion is the late arrival, its skew the spread of arrivals
 midway between early and late. Sign-off's mean arrival is also taken midway
 between early and late, over the top's own registers, with each lane and macro
-left out as a block. At ss (TS2) the skew runs from a flop of lane 0 to the
-``clk0`` pin of stack 2's slot 1 macro, 14 ps within the limit.
+left out as a block. At ss (TS7) the skew runs from ``u_lane1/u_resolve.g_datapath[1].stage3_valid$_DFF_PN0_/CLK`` to ``u_stack0.u_mem_slot0.u_sram.u_macro/clk0``.
 
 In ``shift`` ``test_clk`` drives both trees through their muxes. The clock tree
 check reports them there without a limit. The main tree holds every flop of
@@ -230,20 +250,21 @@ offset is the fabric tree's mean arrival less the main tree's, with the range
 over any pair of sinks in parentheses.
 
 =====================================  ==================  ==================  ==================
-Figure (ns), ``shift``, TS2            ss                  tt                  ff
+Figure (ns), ``shift``, TS7            ss                  tt                  ff
 =====================================  ==================  ==================  ==================
-main tree insertion                    6.936 to 7.655      3.772 to 4.131      2.418 to 2.611
-main tree skew                         0.686               0.342               0.183
-fabric tree insertion                  6.185 to 6.192      3.336 to 3.341      2.183 to 2.187
-fabric tree skew                       0.007               0.005               0.004
-offset of the fabric tree              -0.920 (-1.400 to   -0.523 (-0.758 to   -0.291 (-0.407 to
-                                       -0.708)             -0.411)             -0.220)
+main tree insertion                    6.691 to 7.413      3.671 to 4.075      2.408 to 2.639
+main tree skew                         0.688               0.385               0.220
+fabric tree insertion                  6.965 to 6.987      3.787 to 3.802      2.506 to 2.516
+fabric tree skew                       0.021               0.014               0.010
+offset of the fabric tree              -0.056 (-0.427 to   -0.068 (-0.274 to   -0.019 (-0.127 to
+                                       +0.283)             +0.125)             +0.103)
 =====================================  ==================  ==================  ==================
 
-The fabric tree therefore runs about 0.9 ns ahead of the main tree in ``shift``
-at ss, where in ``func`` the mean arrivals of ``clk`` and ``hclk`` agree within
-1 ps. Sign-off times the paths between the two trees in ``shift`` and
-``capture``.
+In release 1.0 the fabric tree ran 0.920 ns ahead of the main tree in ``shift``
+at ss (0.291 ns at ff), because ``test_clk`` reached the main mux through a
+repair buffer on a signal wire. It is now routed to that mux as a clock and the
+two trees are matched on ``test_clk`` as well. Sign-off times the paths between
+the two trees in ``shift`` and ``capture``.
 
 Port budgets
 ============
@@ -382,20 +403,19 @@ has 2% (36 mV at 1.80 V) and each lane 1% (18 mV).
 =========================  ==========================================  ==========
 Figure                     Value                                       Run
 =========================  ==========================================  ==========
-feed points of the top     746 (372 ``VPWR``, 374 ``VGND``), at the    TS2
+feed points of the top     746 (372 ``VPWR``, 374 ``VGND``), at the    TS7
                            strap ends on the die edges
-drop at the top            ``VPWR`` 0.90% (16.2 mV) at stack 1's slot  TS2
-                           0 macro, ``VGND`` 0.79% (14.3 mV) at stack
-                           2's slot 0 macro
-drop in the lane, fed at   ``VPWR`` 0.019% (0.33 mV), ``VGND`` 0.017%  L6
-its supply pins            (0.31 mV)
-power of the block         255.7 mW on the workload run at tt (TS2);   TS2, TS1
-                           the split below is that of TS1: 254.8 mW,
-                           which 95.4 mW in the four lanes and
-                           120.2 mW in the twelve macros (about
-                           4.0 mW each from the macro's Liberty and
-                           6 mW added)
-power of one lane          24.00 mW                                    L6
+drop at the top            ``VPWR`` 0.63% (11.4 mV), ``VGND``          TS7
+                           0.55% (10.0 mV)
+drop in the lane, fed at   ``VPWR`` 0.018% (0.33 mV)                   L8
+its supply pins
+power of the block         185.8 mW on the workload run at tt, of      TS7
+                           which 40.6 mW in the four lanes, 120.2 mW
+                           in the twelve macros (48.2 mW from the
+                           macros' Liberty and 72 mW added) and
+                           25.0 mW in the top's own cells; 255.7 mW
+                           in release 1.0 (TS2)
+power of one lane          10.15 mW (24.00 mW in release 1.0)          L8
 =========================  ==========================================  ==========
 
 The macros are uncharacterized, so sign-off adds an estimate of 6 mW to what each
@@ -478,13 +498,13 @@ Limits of the checks
   0.04 ns, the end of its characterized table, and no driver meets that at ss. The
   240 pins are listed in the sign-off configuration with their measured slew, and
   sign-off holds them, like every other pin, to the kit's 1.5 ns. The project's
-  SRAM path check holds them to 0.05 ns at ss and 0.04 ns at ff. In TS2 the worst
-  were 0.049 ns at ss and 0.026 ns at ff (0.032 ns at tt in TS1).
+  SRAM path check holds them to 0.05 ns at ss and 0.04 ns at ff. In TS7 the worst
+  was 0.049 ns at ss (0.049 ns in TS2, 0.026 ns at ff, 0.032 ns at tt in TS1).
 - Macro power, and with it the power and static drop figures, are estimates.
 - No item of the sign-off configuration is pending. The thinnest margins are the
-  flat skew at ss (0.686 ns against 0.7 on sign-off's parasitics, 0.507 ns on the
-  flow's extraction) and the insertion inside a lane (2.906 ns against 3.0 ns),
-  both in TS2.
+  insertion at ss (6.272 ns against 6.8 ns), the flat hold at ff (+0.051 ns) and
+  the flat skew at ss (0.634 ns against 0.7 ns), all in TS7. The flow now extracts
+  routed layouts as sign-off does, and its figures equal sign-off's.
 - The testbench never runs ``test_mode`` and never toggles ``test_clk``. Shift is
   simulated on the final layouts, capture is only timed.
 

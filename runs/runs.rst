@@ -36,6 +36,20 @@ T13    top    336eeae     antenna         +0.450   0.00      +0.120  0         0
 T14    top    caecfdf     antenna         +0.450   0.00      +0.120  0         0      287,509    close_block
 TS2    top    caecfdf     sign-off PASS   +0.521   0.00      +0.062  0         0      287,510    close_block
 R1     both   07e3ed9     sign-off PASS   +0.521   0.00      +0.062  0         0      287,510    release
+L7     lane   61c4a99     sign-off        +0.488   0.00      +0.033  0         0      235,240    recovery
+L8     lane   42c421b     sign-off PASS   +0.501   0.00      +0.054  0         0      234,877    recovery
+K1     top    c48a352     sign-off parts  +0.531   0.00      +0.109  0         0      see rec.   recovery
+X1     top    f38476f     sign-off parts  +0.290   0.00      +0.068  0         0      see rec.   recovery
+T15    top    98dbf23     antenna         +0.24    0.00      +0.10   0         0      289,329    recovery
+T16    top    6b952ad     antenna         +0.14    0.00      +0.05   0         0      275,216    recovery
+TS3    top    6b952ad     sign-off        +0.306   0.00      +0.051  0         0      275,216    recovery
+TS4    top    697f8ed     sign-off FAIL   +0.227   0.00      +0.041  0         0      276,657    recovery
+T18    top    6db1ffb     antenna         +0.10    0.00      +0.05   0         0      274,462    recovery
+TS5    top    6db1ffb     sign-off FAIL   n/a      n/a       n/a     0         0      see rec.   recovery
+T19    top    a3e64c8     antenna         n/a      n/a       n/a     0         0      see rec.   recovery
+TS6    top    a3e64c8     sign-off FAIL   +0.100   0.00      +0.051  0         0      274,470    recovery
+T20    top    5210fe1     antenna         +0.10    0.00      +0.05   0         0      274,481    recovery
+TS7    top    5210fe1     sign-off        +0.100   0.00      +0.051  0         0      274,481    recovery
 =====  =====  ==========  ==============  =======  ========  ======  ========  =====  =========  ===============
 
 T10 and TS0 used the working tree's flow of 05:04 on a netlist that a clean build does not give, and
@@ -46,6 +60,13 @@ in um2. Synthesis slacks are the synthesis tool's own figures with ideal clocks 
 wires estimated by fan-out, before any repair. ``bfcdd6c+`` marks RTL that was
 not yet committed when the run was made (the units were landed in the next
 commits without change to the paths shown).
+
+L7, L8 and TS3 to TS7 give sign-off's slacks and cell area (L7, TS3 and TS4
+failed only their record of the earlier figures, TS4 also the port buffer of
+``hresetn``, TS5 was stopped after its electrical check failed on one net, and TS6 failed the
+antenna check on one net and its record); K1 and X1 were partial sign-off runs (parasitics and timing) on
+copies of R1's layout with one change each. T15 to T20 give the flow's own
+figures at its last stage, with the same extraction as sign-off.
 
 L5, L6, TS2 and R1 give sign-off's slacks (R1 the top's, from the release run) and cell area, T12 to T14 the flow's own
 figures at its last stage with its extraction. The lane of L6 was rebuilt byte
