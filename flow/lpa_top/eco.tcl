@@ -32,11 +32,12 @@ global_route -start_incremental
 
 # Macro taps
 # The taps were balanced in the clock stage on estimated wires. On extracted wires the latest of them come after
-# every flop of both levels, and so set the skew. Each tap whose later pin comes after the latest flop at the
-# slow corner is trimmed: its root buffer, and then each pin's middle cell, is tried in every size, and the size
-# that brings the pin nearest the latest flop stays. A lane's flops count at its pin's arrival plus its view's
-# latency. No size may put a pin more than 0.15 ns ahead of the flops that capture its read data, which may be
-# clocked at most 0.2 ns after it.
+# every flop of both levels, and so set the skew, and others come too early for the flops that capture their read
+# data, which may be clocked at most 0.2 ns after the macro's pin (0.233 ns for stack 2's slot 0 in run TS7). Each
+# tap whose later pin comes after the latest flop at the slow corner, or whose pin comes more than 0.15 ns ahead
+# of its capture flops, is trimmed: its root buffer, and then each pin's middle cell, is tried in every size, and
+# the size that brings the pin nearest the latest flop, with no pin more than 0.15 ns ahead of its capture
+# flops, stays. A lane's flops count at its pin's arrival plus its view's latency.
 set flop_times {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   if {![string match *u_macro/* [get_full_name $pin]] && ![string match u_lane?/* [get_full_name $pin]]} {
@@ -78,14 +79,11 @@ proc size_nearest {cell sizes probe target floors} {
   return [string range $best [string length sky130_fd_sc_hd__] end]
 }
 
-set root_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set root_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set middle_sizes {sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
   sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 foreach macro [lmap cell [get_cells u_stack*.u_mem_*.u_sram.u_macro] { get_full_name $cell }] {
   set before [port_times $macro {clk0 clk1}]
-  if {[tcl::mathfunc::max {*}$before] <= $last} {
-    continue
-  }
   set wrapper [string range $macro 0 end-[string length .u_sram.u_macro]]
   set tap [string map {. _} $wrapper]
 
@@ -98,6 +96,10 @@ foreach macro [lmap cell [get_cells u_stack*.u_mem_*.u_sram.u_macro] { get_full_
       lappend captures $lane_last(u_lane$lane)
     }
     lappend floors [expr {[tcl::mathfunc::max {*}$captures] - 0.15}]
+  }
+  set early [lsearch -exact [lmap time $before floor $floors { expr {$time >= $floor} }] 0]
+  if {[tcl::mathfunc::max {*}$before] <= $last && $early < 0} {
+    continue
   }
 
   set sizes [size_nearest [get_cells ${tap}_root*] $root_sizes {port_times $macro {clk0 clk1}} $last $floors]
