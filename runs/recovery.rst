@@ -241,21 +241,21 @@ Results
 =======
 
 =====================================  ==================  ==================
-Figure                                 Release 1.0 (R1)    Release 1.1 (TS7)
+Figure                                 Release 1.0 (R1)    Release 1.1 (TS8)
 =====================================  ==================  ==================
 power, workload at tt                  255.7 mW            185.8 mW
 power of one lane                      24.00 mW            10.15 mW
-top setup, hold (sign-off)             +0.521, +0.062 ns   +0.100, +0.051 ns
+top setup, hold (sign-off)             +0.521, +0.062 ns   +0.096, +0.051 ns
 lane setup, hold (sign-off)            +0.412, +0.048 ns   +0.501, +0.054 ns
-insertion at ss, inside a lane         5.408, 2.906 ns     6.272, 3.047 ns
-skew at ss, tt, ff                     0.686, 0.342,       0.634, 0.345,
+insertion at ss, inside a lane         5.408, 2.906 ns     6.330, 3.047 ns
+skew at ss, tt, ff                     0.686, 0.342,       0.689, 0.345,
                                        0.183 ns            0.217 ns
 shift, fabric less main tree at ss     -0.920 ns           -0.056 ns
 static drop at the top                 0.90%               0.63%
 =====================================  ==================  ==================
 
 The census of the final DEFs, each lane counted four times in the block (R1's
-are those of T14 and L6, release 1.1's those of T20 and L8):
+are those of T14 and L6, release 1.1's those of T21 and L8):
 
 ====================  ============  ============  ============  ============
 Cells as placed       1.0 top       1.0 block     1.1 top       1.1 block
@@ -264,10 +264,10 @@ logic                 8,750         52,838        6,429         49,837
 flops and latches     5,453         23,037        5,453         23,041
 clock tree            802           3,462         1,481         4,001
 hold buffers          664           1,004         769           877
-repair buffers        4,883         8,919         4,366         8,602
+repair buffers        4,883         8,919         4,365         8,601
 port and pin buffers  814           2,802         814           2,806
-diodes                3,816         10,572        2,083         2,875
-total                 25,182        102,634       21,395        92,039
+diodes                3,816         10,572        2,081         2,873
+total                 25,182        102,634       21,392        92,036
 ====================  ============  ============  ============  ============
 
 The lane went from 1,689 diodes to 198 and from 85 hold buffers to 27. The top's
@@ -279,7 +279,7 @@ that meet its margin narrowly. That stage was not changed, and the ECO stage add
 145. The repair buffers include the antenna
 stage's ``buf_16`` cells (74 at the top, 29 in a lane).
 
-The power after, by class (TS7 and L8)::
+The power after, by class (TS8 and L8)::
 
     Sign-off power by level, class and unit, workload at the typical corner (mW)
     
@@ -340,20 +340,25 @@ The power after, by class (TS7 and L8)::
     sign-off's power_mw: 185.82 mW, of which 72.00 mW is outside the tables (the specification's estimate for the SRAMs)
 
 On TS7 every project check passed but the SRAM path check at ss. Stack 2's slot
-0 capture flops are clocked 0.231 ns (port 0) and 0.233 ns (port 1) after the macro's clock pins,
-against the specification's 0.2 ns. The ECO stage's trim moves only the taps that
-come after the latest flop, and clock gating moved the lanes' capture flops
-later, so this early tap was left as the tree stage built it. A trim that also
-delays taps that come more than 0.15 ns ahead of their capture flops was not
-tried. The item stands in ``signoff/pending``.
+0 capture flops were clocked 0.231 ns (port 0) and 0.233 ns (port 1) after the
+macro's clock pins, against the specification's 0.2 ns. The ECO stage's trim moved
+only the taps that come after the latest flop, and clock gating had moved the
+lanes' capture flops later, so this early tap was left as the tree stage built
+it. The trim now also takes a tap whose pin comes more than 0.15 ns ahead of its
+capture flops, and the root may take a ``clkbuf_4`` (T21). It moved the taps of
+stack 2's slot 0 and stack 1's surface macro about 0.35 ns later, and TS8, T21's
+sign-off run, passed all 31 checks, with the SRAM check's worst offset 0.138 ns.
+That tap, moved toward the latest flop, then set the latest sink, and the skew at
+ss rose from 0.634 to 0.689 ns. A trim that moves an early tap only just past its
+floor was not carried through sign-off.
 
 What was run and what was not
 =============================
 
 - Sign-off of both levels on every layout named above, and the project's checks
   (flat timing, clock tree at ss, tt and ff and in shift, SRAM paths, floorplan,
-  scan chains and shift, four-state reset) on TS3 and TS7.
-- The power breakdown on R1, TS3 and TS7, and the cell census on the final DEFs.
+  scan chains and shift, four-state reset) on TS3, TS7 and TS8.
+- The power breakdown on R1, TS3 and TS8, and the cell census on the final DEFs.
 - The lane's tree settings only up to the tree stage; the antenna stage on the
   1.0 netlists only up to its own check.
 - K1 and X1 ran sign-off's parasitics and timing checks only, on copies of R1.
