@@ -9,9 +9,9 @@ copies of one hardened lane partition (`lpa_lane`), twelve 256x32 SRAM macros an
 a top level (`lpa_top`) with the fragment distributor, tile sequencer, AHB-Lite
 registers and memory BIST.
 
-![Top level after routing (run T21)](runs/pictures/lpa_top_small.png)
+![Top level after routing (run T20, which differs from T21 only in two macro taps' cell sizes)](runs/pictures/lpa_top_small.png)
 
-The routed top (T21) and lane (L8) are in `runs/pictures/lpa_top_route.png` and
+The routed top (T20) and lane (L8) are in `runs/pictures/lpa_top_route.png` and
 `runs/pictures/lpa_lane_route.png`.
 
 **Status: release 1.1 signed off in development runs; release run not made.**
