@@ -102,10 +102,15 @@ foreach macro [lmap cell [get_cells u_stack*.u_mem_*.u_sram.u_macro] { get_full_
     continue
   }
 
-  set sizes [size_nearest [get_cells ${tap}_root*] $root_sizes {port_times $macro {clk0 clk1}} $last $floors]
+  # A tap that is only early goes just past its floors, not to the latest flop, which would widen the skew
+  set target $last
+  if {[tcl::mathfunc::max {*}$before] <= $last} {
+    set target [expr {min($last, [tcl::mathfunc::max {*}$floors] + 0.05)}]
+  }
+  set sizes [size_nearest [get_cells ${tap}_root*] $root_sizes {port_times $macro {clk0 clk1}} $target $floors]
   foreach port {0 1} {
     lappend sizes [size_nearest [get_cells ${tap}_clk${port}_middle*] $middle_sizes \
-      {port_times $macro clk$port} $last [lindex $floors $port]]
+      {port_times $macro clk$port} $target [lindex $floors $port]]
   }
   set after [port_times $macro {clk0 clk1}]
   puts [format "trim: %-24s clk0 %.3f to %.3f ns, clk1 %.3f to %.3f ns, root and middle cells %s" $wrapper \
