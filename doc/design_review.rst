@@ -119,11 +119,11 @@ CR-7   The top carried 1,738 hold buffers and 6,897    low       Hold repair in 
        needed none.                                              stage's diodes use a ratio margin of 10,
                                                                  not 75.
 GR-1   The lanes' later registers move the top's       medium    The plan states that the common arrival,    the project's clock tree check
-       balanced arrival, and with it the clock                   and with it the reference of every port     on run TS8; the integration
+       balanced arrival, and with it the clock                   and with it the reference of every port     on run TS9; the integration
        reference of every port budget, by about                  budget, moves, and the integration notes    notes' clock figures
        0.2 ns, and the notes still gave 1.0's figure.            give the new figures by corner.
 GR-2   The top's 3.5 ns share cannot hold its macro    low       The top's share is defined from ``clk`` to  the clock tree check (6.8 ns
-       taps, which follow the lanes' registers                   the lane pins; top flops and macro pins     and the lane share) on TS8
+       taps, which follow the lanes' registers                   the lane pins; top flops and macro pins     and the lane share) on TS9
        (about 5.47 ns).                                          are bounded by 6.8 ns, the skew limit and
                                                                  the capture rules.
 GR-3   At one or two resolve channels the lane's       low       The interface specification says that each  none: the locked testbench runs
@@ -132,8 +132,8 @@ GR-3   At one or two resolve channels the lane's       low       The interface s
        denied.
 GR-4   The tightest gate enables come from ports       low       The specification names them (the surface   sign-off's slack check, which
        after their budgets, with the gate clocked                gates first) and the lane's share covers    times every gate's enable, in
-       ahead of its flops, and the plan named the                the gate's lead for ``frag_write`` and      every mode and corner (TS8, L8)
+       ahead of its flops, and the plan named the                the gate's lead for ``frag_write`` and      every mode and corner (TS9, L8)
        wrong ones.                                               ``pal_write``.
-GR-5   The scan section gave the lane's tree as        low       The figure is now 1.1 to 3.1 ns.            the clock tree check on TS8
+GR-5   The scan section gave the lane's tree as        low       The figure is now 1.1 to 3.1 ns.            the clock tree check on TS9
        1 to 2.5 ns.
 =====  ==============================================  ========  ==========================================  ==============================

@@ -9,7 +9,7 @@ The chip sees only ``lpa_top``. The lane's views are delivered as well, because
 the block's timing and static drop are judged flat across both levels.
 
 These notes describe release 1.1. Both levels passed their whole sign-off run,
-the lane in run L8 and the top in run TS8, and the project's checks across both
+the lane in run L8 and the top in run TS9, and the project's checks across both
 levels pass on those runs' netlists and parasitics. The release run from a clean
 clone has not been made for release 1.1. Each figure names the run that made it. A
 figure of an earlier run (L6, TS2, TS1) is given only where the later runs did not
@@ -117,9 +117,9 @@ given. The hand-off is made on the build of a whole ``make signoff``.
 ==============================  ===============  ===============  ========================
 Worst slack (ns)                ``lpa_lane``     ``lpa_top``      both levels flat
 ==============================  ===============  ===============  ========================
-setup, ``func`` at ss           +0.501 (L8)      +0.096 (TS8)     +0.234 (TS8)
-hold, every mode and corner     +0.054 at ff     +0.051 at ff     +0.051 at ff
-                                (L8)             (TS8)            (TS8)
+setup, ``func`` at ss           +0.501 (L8)      +0.092 (TS9)     +0.230 (TS9)
+hold, every mode and corner     +0.054 at ff     +0.039 at ff     +0.039 at ff
+                                (L8)             (TS9)            (TS9)
 ==============================  ===============  ===============  ========================
 
 The level figures are sign-off's, one mode and corner at a time. The flat figures
@@ -161,7 +161,7 @@ The die and the core (the extent of the rows) of each level:
 ============  ================================  ======================================  ===========
 Level         Die (um)                          Core (um)                               Run
 ============  ================================  ======================================  ===========
-``lpa_top``   (0, 0) to (3,478.98, 1,648.32)    (2.76, 2.72) to (3,476.22, 1,645.60)    T21
+``lpa_top``   (0, 0) to (3,478.98, 1,648.32)    (2.76, 2.72) to (3,476.22, 1,645.60)    T22
 ``lpa_lane``  (0, 0) to (299.92, 1,379.04)      (2.76, 2.72) to (297.16, 1,376.32)      L8
 ============  ================================  ======================================  ===========
 
@@ -208,24 +208,24 @@ at its root to about the mean arrival of the ``clk`` tree, because in scan captu
 ``test_clk`` drives both trees and the paths between them must meet hold. Since
 release 1.1 its pad is matched on ``test_clk`` as well as on the two functional
 clocks, and in ``func`` the mean arrival of ``hclk`` is 0.29 ns after that of
-``clk`` at ss (TS8). ``test_clk`` replaces both
+``clk`` at ss (TS9). ``test_clk`` replaces both
 clocks in shift and capture, and is driven at its port by a clock buffer.
 
 =================================================  ===========  ===========  ===========  ==================
 Figure (ns)                                        ss           tt           ff           Made by
 =================================================  ===========  ===========  ===========  ==================
-mean arrival of ``clk`` at the top's registers     5.771        3.151        2.052        sign-off, TS8
+mean arrival of ``clk`` at the top's registers     5.767        3.148        2.050        sign-off, TS9
 (``func``), the reference of the port budgets
-mean arrival of ``hclk`` (``func``)                6.061        3.288        2.183        sign-off, TS8
-mean arrival of ``test_clk`` (``shift``)           6.799        3.725        2.422        sign-off, TS8
+mean arrival of ``hclk`` (``func``)                6.061        3.288        2.183        sign-off, TS9
+mean arrival of ``test_clk`` (``shift``)           6.796        3.723        2.421        sign-off, TS9
 ``clk`` port registers, farthest from the mean     0.226        0.141        0.094        sign-off, TS1
 ``hclk`` port registers, farthest from the mean    0.087        0.055        0.035        sign-off, TS1
 ``clk`` insertion over every flop and macro        5.607 to     3.063 to     2.018 to     clock tree check,
-clock pin, earliest to latest                      6.330        3.425        2.246        TS8
+clock pin, earliest to latest                      6.272        3.433        2.246        TS9
 ``clk`` insertion inside a lane, at most           3.047        1.682        1.123        clock tree check,
-                                                                                          TS8
-``clk`` skew over both levels                      0.689        0.345        0.217        clock tree check,
-                                                                                          TS8
+                                                                                          TS9
+``clk`` skew over both levels                      0.634        0.353        0.217        clock tree check,
+                                                                                          TS9
 mean arrival of the lane's ``clk`` from its pin    2.788        1.544        1.033        sign-off, L8
 =================================================  ===========  ===========  ===========  ==================
 
@@ -237,7 +237,7 @@ The clock tree check runs flat across both levels at ss, tt and ff on sign-off's
 parasitics. Its insertion is the late arrival, its skew the spread of arrivals
 midway between early and late. Sign-off's mean arrival is also taken midway
 between early and late, over the top's own registers, with each lane and macro
-left out as a block. At ss (TS8) the skew runs from ``u_lane1/u_resolve.g_datapath[1].stage3_valid$_DFF_PN0_/CLK`` to ``u_stack2.u_mem_slot0.u_sram.u_macro/clk0``.
+left out as a block. At ss (TS9) the skew runs from ``u_lane1/u_resolve.g_datapath[1].stage3_valid$_DFF_PN0_/CLK`` to ``u_stack0.u_mem_slot0.u_sram.u_macro/clk0``.
 
 In ``shift`` ``test_clk`` drives both trees through their muxes. The clock tree
 check reports them there without a limit. The main tree holds every flop of
@@ -248,13 +248,13 @@ offset is the fabric tree's mean arrival less the main tree's, with the range
 over any pair of sinks in parentheses.
 
 =====================================  ==================  ==================  ==================
-Figure (ns), ``shift``, TS8            ss                  tt                  ff
+Figure (ns), ``shift``, TS9            ss                  tt                  ff
 =====================================  ==================  ==================  ==================
-main tree insertion                    6.691 to 7.413      3.671 to 4.075      2.408 to 2.639
-main tree skew                         0.688               0.385               0.220
+main tree insertion                    6.691 to 7.428      3.671 to 4.084      2.408 to 2.644
+main tree skew                         0.702               0.394               0.225
 fabric tree insertion                  6.965 to 6.987      3.787 to 3.802      2.506 to 2.516
 fabric tree skew                       0.021               0.014               0.010
-offset of the fabric tree              -0.056 (-0.427 to   -0.068 (-0.274 to   -0.019 (-0.127 to
+offset of the fabric tree              -0.055 (-0.441 to   -0.067 (-0.283 to   -0.019 (-0.132 to
                                        +0.283)             +0.125)             +0.103)
 =====================================  ==================  ==================  ==================
 
@@ -401,13 +401,13 @@ has 2% (36 mV at 1.80 V) and each lane 1% (18 mV).
 =========================  ==========================================  ==========
 Figure                     Value                                       Run
 =========================  ==========================================  ==========
-feed points of the top     746 (372 ``VPWR``, 374 ``VGND``), at the    TS8
+feed points of the top     746 (372 ``VPWR``, 374 ``VGND``), at the    TS9
                            strap ends on the die edges
-drop at the top            ``VPWR`` 0.63% (11.4 mV), ``VGND``          TS8
+drop at the top            ``VPWR`` 0.63% (11.4 mV), ``VGND``          TS9
                            0.55% (10.0 mV)
 drop in the lane, fed at   ``VPWR`` 0.018% (0.33 mV)                   L8
 its supply pins
-power of the block         185.8 mW on the workload run at tt, of      TS8
+power of the block         185.8 mW on the workload run at tt, of      TS9
                            which 40.6 mW in the four lanes, 120.2 mW
                            in the twelve macros (48.2 mW from the
                            macros' Liberty and 72 mW added) and
@@ -496,12 +496,12 @@ Limits of the checks
   0.04 ns, the end of its characterized table, and no driver meets that at ss. The
   240 pins are listed in the sign-off configuration with their measured slew, and
   sign-off holds them, like every other pin, to the kit's 1.5 ns. The project's
-  SRAM path check holds them to 0.05 ns at ss and 0.04 ns at ff. In TS8 the worst
+  SRAM path check holds them to 0.05 ns at ss and 0.04 ns at ff. In TS9 the worst
   was 0.049 ns at ss (0.049 ns in TS2, 0.026 ns at ff, 0.032 ns at tt in TS1).
 - Macro power, and with it the power and static drop figures, are estimates.
 - No item of the sign-off configuration is pending. The thinnest margins are the
-  insertion at ss (6.330 ns against 6.8 ns), the flat hold at ff (+0.051 ns) and
-  the flat skew at ss (0.689 ns against 0.7 ns), all in TS8. The flow now extracts
+  insertion at ss (6.272 ns against 6.8 ns), the flat hold at ff (+0.039 ns) and
+  the flat skew at ss (0.634 ns against 0.7 ns), all in TS9. The flow now extracts
   routed layouts as sign-off does, and its figures equal sign-off's.
 - The testbench never runs ``test_mode`` and never toggles ``test_clk``. Shift is
   simulated on the final layouts, capture is only timed.

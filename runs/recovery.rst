@@ -241,21 +241,21 @@ Results
 =======
 
 =====================================  ==================  ==================
-Figure                                 Release 1.0 (R1)    Release 1.1 (TS8)
+Figure                                 Release 1.0 (R1)    Release 1.1 (TS9)
 =====================================  ==================  ==================
 power, workload at tt                  255.7 mW            185.8 mW
 power of one lane                      24.00 mW            10.15 mW
-top setup, hold (sign-off)             +0.521, +0.062 ns   +0.096, +0.051 ns
+top setup, hold (sign-off)             +0.521, +0.062 ns   +0.092, +0.039 ns
 lane setup, hold (sign-off)            +0.412, +0.048 ns   +0.501, +0.054 ns
-insertion at ss, inside a lane         5.408, 2.906 ns     6.330, 3.047 ns
-skew at ss, tt, ff                     0.686, 0.342,       0.689, 0.345,
+insertion at ss, inside a lane         5.408, 2.906 ns     6.272, 3.047 ns
+skew at ss, tt, ff                     0.686, 0.342,       0.634, 0.353,
                                        0.183 ns            0.217 ns
-shift, fabric less main tree at ss     -0.920 ns           -0.056 ns
+shift, fabric less main tree at ss     -0.920 ns           -0.055 ns
 static drop at the top                 0.90%               0.63%
 =====================================  ==================  ==================
 
 The census of the final DEFs, each lane counted four times in the block (R1's
-are those of T14 and L6, release 1.1's those of T21 and L8):
+are those of T14 and L6, release 1.1's those of T22 and L8):
 
 ====================  ============  ============  ============  ============
 Cells as placed       1.0 top       1.0 block     1.1 top       1.1 block
@@ -266,8 +266,8 @@ clock tree            802           3,462         1,481         4,001
 hold buffers          664           1,004         769           877
 repair buffers        4,883         8,919         4,365         8,601
 port and pin buffers  814           2,802         814           2,806
-diodes                3,816         10,572        2,081         2,873
-total                 25,182        102,634       21,392        92,036
+diodes                3,816         10,572        2,079         2,871
+total                 25,182        102,634       21,390        92,034
 ====================  ============  ============  ============  ============
 
 The lane went from 1,689 diodes to 198 and from 85 hold buffers to 27. The top's
@@ -279,25 +279,25 @@ that meet its margin narrowly. That stage was not changed, and the ECO stage add
 145. The repair buffers include the antenna
 stage's ``buf_16`` cells (74 at the top, 29 in a lane).
 
-The power after, by class (TS8 and L8)::
+The power after, by class (TS9 and L8)::
 
     Sign-off power by level, class and unit, workload at the typical corner (mW)
     
-    top (its own cells and the SRAMs): 73.21 mW
+    top (its own cells and the SRAMs): 73.19 mW
       class                    cells  internal  switching  leakage    total
       SRAM macros                 12     47.87       0.17    0.114    48.16
-      clock tree               1,481      7.28       4.85    0.000    12.13
+      clock tree               1,481      7.26       4.85    0.000    12.11
       flops                    5,453      3.57       0.52    0.000     4.09
-      logic                    6,311      0.76       3.27    0.000     4.04
-      repair buffers           4,366      0.38       3.26    0.000     3.63
+      logic                    6,311      0.76       3.28    0.000     4.04
+      repair buffers           4,365      0.38       3.26    0.000     3.63
       port and pin buffers       814      0.27       0.33    0.000     0.59
       clock gates                118      0.36       0.02    0.000     0.39
       hold buffers               769      0.14       0.04    0.000     0.18
-      fill                   169,057      0.00       0.00    0.000     0.00
+      fill                   169,063      0.00       0.00    0.000     0.00
       tap                     20,953      0.00       0.00    0.000     0.00
-      diodes                   2,083     -0.00       0.00    0.000    -0.00
+      diodes                   2,079     -0.00       0.00    0.000    -0.00
       unit                      total   largest classes
-      u_stackN                  51.04   SRAM macros 48.16, clock tree 1.49, flops 0.79
+      u_stackN                  51.02   SRAM macros 48.16, clock tree 1.47, flops 0.79
       (level)                   18.55   clock tree 10.64, logic 3.87, repair buffers 3.63
       u_distributor              1.47   flops 1.41, clock gates 0.06
       u_sequencer                0.87   flops 0.71, clock gates 0.15
@@ -325,11 +325,11 @@ The power after, by class (TS8 and L8)::
       u_ctrl                     0.95   flops 0.86, clock gates 0.09
       u_merge                    0.74   flops 0.72, clock gates 0.02, logic 0.00
     
-    block (top + 4 x lpa_lane): 113.82 mW from the instance tables, before the specification's estimate for the SRAMs
+    block (top + 4 x lpa_lane): 113.80 mW from the instance tables, before the specification's estimate for the SRAMs
       SRAM macros               48.16
-      clock tree                24.44
+      clock tree                24.42
       flops                     20.46
-      logic                     10.37
+      logic                     10.38
       repair buffers             6.24
       clock gates                2.02
       port and pin buffers       1.94
@@ -337,7 +337,7 @@ The power after, by class (TS8 and L8)::
       fill                       0.00
       tap                        0.00
       diodes                    -0.00
-    sign-off's power_mw: 185.82 mW, of which 72.00 mW is outside the tables (the specification's estimate for the SRAMs)
+    sign-off's power_mw: 185.80 mW, of which 72.00 mW is outside the tables (the specification's estimate for the SRAMs)
 
 On TS7 every project check passed but the SRAM path check at ss. Stack 2's slot
 0 capture flops were clocked 0.231 ns (port 0) and 0.233 ns (port 1) after the
@@ -349,16 +349,19 @@ capture flops, and the root may take a ``clkbuf_4`` (T21). It moved the taps of
 stack 2's slot 0 and stack 1's surface macro about 0.35 ns later, and TS8, T21's
 sign-off run, passed all 31 checks, with the SRAM check's worst offset 0.138 ns.
 That tap, moved toward the latest flop, then set the latest sink, and the skew at
-ss rose from 0.634 to 0.689 ns. A trim that moves an early tap only just past its
-floor was not carried through sign-off.
+ss rose from 0.634 to 0.689 ns. A tap that is only early is now sized to come
+nearest 0.05 ns past its floor (T22). Stack 2's slot 0 tap then moved 0.25 ns
+instead of 0.37 ns, and TS9 passed all 31 checks with every project check: skew
+0.634 ns at ss, insertion 6.272 ns, SRAM capture offsets at most 0.136 ns, setup
++0.092 ns and hold +0.039 ns.
 
 What was run and what was not
 =============================
 
 - Sign-off of both levels on every layout named above, and the project's checks
   (flat timing, clock tree at ss, tt and ff and in shift, SRAM paths, floorplan,
-  scan chains and shift, four-state reset) on TS3, TS7 and TS8.
-- The power breakdown on R1, TS3 and TS8, and the cell census on the final DEFs.
+  scan chains and shift, four-state reset) on TS3, TS7, TS8 and TS9.
+- The power breakdown on R1, TS3 and TS9, and the cell census on the final DEFs.
 - The lane's tree settings only up to the tree stage; the antenna stage on the
   1.0 netlists only up to its own check.
 - K1 and X1 ran sign-off's parasitics and timing checks only, on copies of R1.

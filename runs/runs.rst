@@ -52,6 +52,8 @@ T20    top    5210fe1     antenna         +0.10    0.00      +0.05   0         0
 TS7    top    5210fe1     sign-off        +0.100   0.00      +0.051  0         0      274,481    recovery
 T21    top    8da75ca     antenna         +0.09    0.00      +0.05   0         0      274,468    recovery
 TS8    top    8da75ca     sign-off PASS   +0.096   0.00      +0.051  0         0      274,468    recovery
+T22    top    d046a93     antenna         +0.09    0.00      +0.04   0         0      274,441    recovery
+TS9    top    d046a93     sign-off PASS   +0.092   0.00      +0.039  0         0      274,441    recovery
 =====  =====  ==========  ==============  =======  ========  ======  ========  =====  =========  ===============
 
 T10 and TS0 used the working tree's flow of 05:04 on a netlist that a clean build does not give, and
@@ -63,11 +65,11 @@ wires estimated by fan-out, before any repair. ``bfcdd6c+`` marks RTL that was
 not yet committed when the run was made (the units were landed in the next
 commits without change to the paths shown).
 
-L7, L8 and TS3 to TS8 give sign-off's slacks and cell area (L7, TS3 and TS4
+L7, L8 and TS3 to TS9 give sign-off's slacks and cell area (L7, TS3 and TS4
 failed only their record of the earlier figures, TS4 also the port buffer of
 ``hresetn``, TS5 was stopped after its electrical check failed on one net, and TS6 failed the
 antenna check on one net and its record); K1 and X1 were partial sign-off runs (parasitics and timing) on
-copies of R1's layout with one change each. T15 to T21 give the flow's own
+copies of R1's layout with one change each. T15 to T22 give the flow's own
 figures at its last stage, with the same extraction as sign-off.
 
 L5, L6, TS2 and R1 give sign-off's slacks (R1 the top's, from the release run) and cell area, T12 to T14 the flow's own

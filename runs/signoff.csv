@@ -18,16 +18,16 @@ lpa_top,bench_cycles,6660
 lpa_top,bench_drain_cycles,256
 lpa_top,bench_fragments_per_kcycle,2000
 lpa_top,bench_mbist_cycles,5344
-lpa_top,cell_area_um2,274468
+lpa_top,cell_area_um2,274441
 lpa_top,core_area_um2,5.70648e+06
 lpa_top,die_area_um2,5.73447e+06
 lpa_top,excepted_endpoints,762
 lpa_top,exceptions,28
-lpa_top,hold_slack_ns,0.05073
+lpa_top,hold_slack_ns,0.039061
 lpa_top,max_delays_ns,69.615
 lpa_top,period_ns,9.615
-lpa_top,power_mw,185.813
-lpa_top,setup_slack_ns,0.096404
+lpa_top,power_mw,185.799
+lpa_top,setup_slack_ns,0.092341
 lpa_top,synth_cells,11909
 lpa_top,timed_endpoints,51375
-lpa_top,wire_length_um,2.4395e+06
+lpa_top,wire_length_um,2.43855e+06

@@ -9,14 +9,14 @@ copies of one hardened lane partition (`lpa_lane`), twelve 256x32 SRAM macros an
 a top level (`lpa_top`) with the fragment distributor, tile sequencer, AHB-Lite
 registers and memory BIST.
 
-![Top level after routing (run T20, which differs from T21 only in two macro taps' cell sizes)](runs/pictures/lpa_top_small.png)
+![Top level after routing (run T20, which differs from T22 only in two macro taps' cell sizes)](runs/pictures/lpa_top_small.png)
 
 The routed top (T20) and lane (L8) are in `runs/pictures/lpa_top_route.png` and
 `runs/pictures/lpa_lane_route.png`.
 
 **Status: release 1.1 signed off in development runs; release run not made.**
 Both levels pass their whole sign-off run: the lane partition `lpa_lane`
-(SIGNOFF PASS, run L8) and the top `lpa_top` (SIGNOFF PASS, run TS8), and the
+(SIGNOFF PASS, run L8) and the top `lpa_top` (SIGNOFF PASS, run TS9), and the
 project's own checks across both levels pass on those runs' netlists and
 parasitics. The release run, one `make signoff` from a clean clone, has not been
 made for release 1.1, and `v1.1` is not tagged, so release 1.0 stays the released
@@ -34,24 +34,24 @@ the hand-off views (see Release below).
 
 | Target | Specification | Release 1.1 | Run | Release 1.0 | Run |
 |---|---|---|---|---|---|
-| Main clock | 104 MHz (9.615 ns) | every mode and corner met at both levels: lane setup +0.501 ns, hold +0.054 ns; top setup +0.096 ns, hold +0.051 ns; flat func setup +0.234 ns at ss, hold +0.051 ns at ff | L8, TS8 | lane +0.412 / +0.048 ns, top +0.521 / +0.062 ns, flat +0.411 / +0.058 ns | L6, TS2 |
-| Power, workload at tt | (no limit; the 6 mW a macro estimate included) | 185.8 mW (lane 10.15 mW, macros 48.2 mW by Liberty and 72 mW estimate) | TS8 | 255.7 mW (lane 24.00 mW) | TS2 |
-| Fragment rate | 2 fragments a cycle | 2000 fragments per kcycle | TS8 bench | 2000 | B3 |
-| Drain | 256 cycles a tile | 256 cycles | TS8 bench | 256 | B3 |
-| MBIST | within 8,000 cycles, all 12 macros, both ports | 5,344 cycles, every macro passes; a stuck cell sets exactly its macro's flag | TS8 bench, `make bist-fault` | 5,344 | TS2 |
-| Size | about 104,000 cells | 92,036 cells as placed: 4,001 clock tree cells, 877 hold buffers, 8,601 repair buffers, 2,873 diodes | T21, L8 | 102,634: 3,462 clock tree cells, 1,004 hold buffers, 8,919 repair buffers, 10,572 diodes | T14, L6 |
-| Outline | within 7 mm2, a rectangle | 3,478.98 x 1,648.32 um, 5.73 mm2; lane 299.92 x 1,379.04 um (unchanged) | T21, L8 | same | T14, L6 |
+| Main clock | 104 MHz (9.615 ns) | every mode and corner met at both levels: lane setup +0.501 ns, hold +0.054 ns; top setup +0.092 ns, hold +0.039 ns; flat func setup +0.230 ns at ss, hold +0.039 ns at ff | L8, TS9 | lane +0.412 / +0.048 ns, top +0.521 / +0.062 ns, flat +0.411 / +0.058 ns | L6, TS2 |
+| Power, workload at tt | (no limit; the 6 mW a macro estimate included) | 185.8 mW (lane 10.15 mW, macros 48.2 mW by Liberty and 72 mW estimate) | TS9 | 255.7 mW (lane 24.00 mW) | TS2 |
+| Fragment rate | 2 fragments a cycle | 2000 fragments per kcycle | TS9 bench | 2000 | B3 |
+| Drain | 256 cycles a tile | 256 cycles | TS9 bench | 256 | B3 |
+| MBIST | within 8,000 cycles, all 12 macros, both ports | 5,344 cycles, every macro passes; a stuck cell sets exactly its macro's flag | TS9 bench, `make bist-fault` | 5,344 | TS2 |
+| Size | about 104,000 cells | 92,034 cells as placed: 4,001 clock tree cells, 877 hold buffers, 8,601 repair buffers, 2,871 diodes | T22, L8 | 102,634: 3,462 clock tree cells, 1,004 hold buffers, 8,919 repair buffers, 10,572 diodes | T14, L6 |
+| Outline | within 7 mm2, a rectangle | 3,478.98 x 1,648.32 um, 5.73 mm2; lane 299.92 x 1,379.04 um (unchanged) | T22, L8 | same | T14, L6 |
 | Partition utilization | 60% | 59.7% of the lane's rows as routed | L8 | 60.0% | L6 |
-| Channels between partitions | at most 30 um | 29.44 um | T21 | 29.44 um | T14 |
-| Clock insertion | at most 6.8 ns; 3.3 ns inside a lane (3.0 ns up to 1.0) | 6.330 ns at ss, 3.425 ns at tt, 2.246 ns at ff; 3.047 ns inside a lane | TS8 | 5.41 ns at ss; 2.91 ns inside a lane | TS2 |
-| Clock skew | within 0.7 ns | 0.689 ns at ss, 0.345 ns at tt, 0.217 ns at ff (0.634 ns on TS7, 0.579 ns on TS3, 0.565 ns on K1) | TS8 | 0.686 ns at ss, 0.183 ns at ff | TS2 |
-| Test clock trees (shift) | no limit | fabric tree -0.056 ns from the main tree's mean at ss | TS8 | -0.920 ns at ss | TS2 |
-| SRAM path slack | 0.48 ns in func | read 0.618 ns at worst; read capture at most 0.138 ns after its macro clock (estimates, typical-only macro view) | TS8 | read 0.969 ns; offsets at most 0.164 ns | TS2 |
-| SRAM pin slew | 0.04 ns (macro's limit) | at most 0.049 ns at ss; listed under the sign-off configuration's macro pins | TS8 | 0.049 ns | TS2 |
-| Static IR drop | 1% in a lane, 2% at the top | lane 0.018%; top 0.63%, 6 mW a macro added | L8, TS8 | lane 0.019%, top 0.90% | L6, TS2 |
+| Channels between partitions | at most 30 um | 29.44 um | T22 | 29.44 um | T14 |
+| Clock insertion | at most 6.8 ns; 3.3 ns inside a lane (3.0 ns up to 1.0) | 6.272 ns at ss, 3.433 ns at tt, 2.246 ns at ff; 3.047 ns inside a lane | TS9 | 5.41 ns at ss; 2.91 ns inside a lane | TS2 |
+| Clock skew | within 0.7 ns | 0.634 ns at ss, 0.353 ns at tt, 0.217 ns at ff (0.634 ns on TS7, 0.579 ns on TS3, 0.565 ns on K1) | TS9 | 0.686 ns at ss, 0.183 ns at ff | TS2 |
+| Test clock trees (shift) | no limit | fabric tree -0.055 ns from the main tree's mean at ss | TS9 | -0.920 ns at ss | TS2 |
+| SRAM path slack | 0.48 ns in func | read 0.781 ns at worst; read capture at most 0.136 ns after its macro clock (estimates, typical-only macro view) | TS9 | read 0.969 ns; offsets at most 0.164 ns | TS2 |
+| SRAM pin slew | 0.04 ns (macro's limit) | at most 0.049 ns at ss; listed under the sign-off configuration's macro pins | TS9 | 0.049 ns | TS2 |
+| Static IR drop | 1% in a lane, 2% at the top | lane 0.018%; top 0.63%, 6 mW a macro added | L8, TS9 | lane 0.019%, top 0.90% | L6, TS2 |
 | Scan | chains within 10%, through all lanes | 16 chains of 1,434 or 1,435 flops, each through all four lanes; shift simulation passes on every chain | `make scan-shift` on T20 | 1,433 or 1,434 | TS2 |
-| Coverage, mutants | 90%; 85% and 70% caught | lines 99.5% (lane), 99.1% (top); mutants 27 of 30 and 19 of 20 (lane), 28 of 30 and 19 of 20 (top) | L8, TS8 | 99.1%; 28 of 30, 19 of 20 | B3 |
-| Sign-off | SIGNOFF PASS at every level | lane PASS (L8); top PASS (TS8); the project's checks pass on the same runs | L8, TS8 | PASS | L6, TS2 |
+| Coverage, mutants | 90%; 85% and 70% caught | lines 99.5% (lane), 99.1% (top); mutants 27 of 30 and 19 of 20 (lane), 28 of 30 and 19 of 20 (top) | L8, TS9 | 99.1%; 28 of 30, 19 of 20 | B3 |
+| Sign-off | SIGNOFF PASS at every level | lane PASS (L8); top PASS (TS9); the project's checks pass on the same runs | L8, TS9 | PASS | L6, TS2 |
 
 The runs are in `runs/runs.rst`, each with a short record beside it; release
 1.1's work is in `runs/recovery.rst`.
@@ -59,9 +59,9 @@ The runs are in `runs/runs.rst`, each with a short record beside it; release
 ## Release
 
 Release 1.1 is built from the commit that holds this README. Its layouts passed sign-off at both
-levels in the development runs L8 and TS8, with every project check on the same
+levels in the development runs L8 and TS9, with every project check on the same
 runs, and the table above gives their figures. The release run, one `make signoff` from a clean clone of that commit with an empty build folder, has not been made, and `v1.1` is not tagged; until it passes, release 1.0 is the released design. Against release 1.0
-it draws 69.9 mW less on the workload, places 10,598 fewer cells
+it draws 69.9 mW less on the workload, places 10,600 fewer cells
 (diodes and hold buffers by far the most), and its hand-off constraints are plain
 SDC that name no other file, with timing models of the top for every mode.
 
@@ -70,11 +70,9 @@ and it still builds from its own commit.
 
 Open and weak items, none of them a failing check:
 
-- The top's setup slack at ss is +0.096 ns (sign-off, TS8), down from
+- The top's setup slack at ss is +0.092 ns and its hold slack +0.039 ns (sign-off, TS9), down from
   +0.521 ns, on the path from lane 3's pixel output into the sequencer's store.
-- The insertion delay at ss is 6.330 ns against 6.8 ns, and the skew at ss is
-  0.689 ns against 0.7 ns (0.65 ns was the aim; it was met on K1, TS3 and TS7, not
-  on TS8, where the trim of the early tap of stack 2's slot 0 set the latest sink). The gated branches of
+- The insertion delay at ss is 6.272 ns against 6.8 ns. The gated branches of
   both levels are later than the ungated ones, and the tree pads every other
   branch to the latest.
 - The lane's share of the insertion was raised from 3.0 to 3.3 ns for release
