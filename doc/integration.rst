@@ -10,8 +10,9 @@ the block's timing and static drop are judged flat across both levels.
 
 These notes describe release 1.1. Both levels passed their whole sign-off run,
 the lane in run L8 and the top in run TS9, and the project's checks across both
-levels pass on those runs' netlists and parasitics. The release run from a clean
-clone has not been made for release 1.1. Each figure names the run that made it. A
+levels pass on those runs' netlists and parasitics. The release run R2, one
+``make signoff`` from a clean clone of release 1.1's commit, passed the same
+way and gave the same figures. Each figure names the run that made it. A
 figure of an earlier run (L6, TS2, TS1) is given only where the later runs did not
 measure it. Release 1.1 changed the clocking of the registers (clock gating),
 the clock reference of the port budgets, the hand-off constraints and the top's

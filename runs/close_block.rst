@@ -2,8 +2,10 @@
 Closing the block (L5, L6, T12 to T14, and sign-off runs L6 and TS2)
 =====================================================================
 
-.. image:: pictures/lpa_top_route.png
+.. figure:: pictures/lpa_top_route.png
    :width: 100%
+
+   The top as released in 1.1 (run R2), not as routed in these runs.
 
 Runs L4 and TS1 passed their whole sign-off runs, but the block was not closed:
 the clock tree missed its skew limit by 4 ps, the top's worst setup path had

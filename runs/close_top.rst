@@ -2,8 +2,10 @@
 Closing the top's layout (T2 to T10, T11)
 ===========================================
 
-.. image:: pictures/lpa_top_route.png
+.. figure:: pictures/lpa_top_route.png
    :width: 100%
+
+   The top as released in 1.1 (run R2), not as routed in these runs.
 
 The starting point was the top as routed at 00:50 by the flow of commit
 017c613, whose whole sign-off run (01:32) failed slack, electrical, equiv, rtl,

@@ -362,6 +362,8 @@ What was run and what was not
   (flat timing, clock tree at ss, tt and ff and in shift, SRAM paths, floorplan,
   scan chains and shift, four-state reset) on TS3, TS7, TS8 and TS9.
 - The power breakdown on R1, TS3 and TS9, and the cell census on the final DEFs.
+- The release run R2: one ``make signoff`` with the release bars from a clean clone
+  of 970f46a, which rebuilt both levels and gave TS9's and L8's figures (``release.rst``).
 - The lane's tree settings only up to the tree stage; the antenna stage on the
   1.0 netlists only up to its own check.
 - K1 and X1 ran sign-off's parasitics and timing checks only, on copies of R1.

@@ -1,4 +1,117 @@
+========
+Releases
+========
+
+Release 1.1
 ===========
+
+Release 1.1 is commit 970f46a and the views that ``make signoff`` and
+``make handoff`` build from it (run R2). One
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of that commit
+with an empty build folder (02:51 to 03:17), and ``make handoff`` ran on the
+same build. The build folder of the development runs was not on the machine, so
+the layouts were not compared byte for byte with L8 and TS9. The record check
+compared the run's figures with ``runs/signoff.csv``, which holds L8's and TS9's,
+and passed at both levels; the slacks, power, cell area and wire length equal
+theirs to every printed digit, and the lane's layout picture equals L8's byte for
+byte.
+
+Sign-off
+--------
+
+::
+
+    SIGNOFF PASS lpa_lane: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS lpa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The release bars were applied (``--release``), with no pending item. The lock
+check does not apply in a clone without the locked limits beside it; it passed
+in L8 and TS9. The same run passed the project's checks: flat timing, clock tree
+(ss, tt, ff and the shift mode's trees) and SRAM paths on the sign-off runs'
+netlists and parasitics, the floorplan check (lane utilization 59.7%, channels
+29.44 um, every pin as planned), the scan check (16 chains of 1,434 or 1,435
+flops, each through all four lanes) and the shift simulation on every chain on
+the final layouts, and the four-state reset check.
+
+=======  =============  =============  ====================================
+Level    Setup at ss    Hold at ff     Power, workload at tt
+=======  =============  =============  ====================================
+lane     +0.501 ns      +0.054 ns      10.15 mW
+top      +0.092 ns      +0.039 ns      185.8 mW (the 6 mW a macro estimate in)
+=======  =============  =============  ====================================
+
+Timing
+------
+
+Worst slack flat across both levels, in ns, from the project's flat timing check
+on the sign-off parasitics:
+
+=======  ============  ============  ============  ============
+Mode     Setup at ss   Hold at ss    Setup at ff   Hold at ff
+=======  ============  ============  ============  ============
+func     +0.230        +0.242        +3.033        +0.045
+shift    +12.902       +0.144        +17.412       +0.039
+mbist    +0.230        +0.246        +3.033        +0.045
+capture  +12.902       +0.144        +17.412       +0.039
+=======  ============  ============  ============  ============
+
+::
+
+    func setup u_sequencer.g_store[0].entry_data[120]$_DFF_P_/SCD   (ss)
+    func hold  u_sequencer.g_store[4].entry_data[129]$_DFF_P_/SCD   (ff)
+    shift hold u_stack2.u_mem_surf.shadow[15]$_DFF_P_/SCD           (ff)
+    skew 0.634 ns (limit 0.7) from u_lane1/u_resolve.g_datapath[1].stage3_valid$_DFF_PN0_/CLK to u_stack0.u_mem_slot0.u_sram.u_macro/clk0  PASS
+
+Clock insertion from the ``clk`` port, from the clock tree check:
+
+=======  ============  ===========  ==========================
+Corner   Insertion     Skew         Inside a lane (limit 3.3)
+=======  ============  ===========  ==========================
+ss       6.272 ns      0.634 ns     3.047 ns
+tt       3.433 ns      0.353 ns     1.682 ns
+ff       2.246 ns      0.217 ns     1.123 ns
+=======  ============  ===========  ==========================
+
+In the shift mode the fabric tree's mean is 0.055 ns ahead of the main tree's
+at ss. The slowest SRAM read keeps 0.781 ns of slack at ss (stack 2, slot 0),
+and a read capture comes at most 0.136 ns after its macro clock; both rest on the
+macros' typical-only view and are estimates.
+
+Static drop
+-----------
+
+=======  ======  ============================  ====================================
+Level    Rail    Worst drop                    Where
+=======  ======  ============================  ====================================
+top      VPWR    0.63% (11.4 mV), limit 2%     stack 1's slot 0 macro
+top      VGND    0.55% (9.97 mV), limit 2%     stack 2's slot 0 macro
+lane     VPWR    0.018% (0.33 mV), limit 1%    an input buffer at (4.14, 908.48)
+lane     VGND    0.013% (0.23 mV), limit 1%    a clock buffer at (94.30, 563.04)
+=======  ======  ============================  ====================================
+
+Hand-off
+--------
+
+``make handoff`` wrote 83 files in 38 s and read back all 62 views, and
+``make handoff-selftest`` failed the read-back on a view that sources the
+sign-off command's SDC helper, as it must::
+
+    READ build/handoff/lpa_top.gds: top cell lpa_top, 3478.98 x 1648.32 um, 361 cells, blocks lpa_lane, sky130_sram_1kbyte_1rw1r_32x256_8 merged
+    READ build/handoff/lpa_lane_ff_n40C_1v95.lib: cell lpa_lane, 500 pins linked, clocks clk, 498 setup and 498 hold ends timed (worst 4.270 and 0.058 ns at a 10 ns period)
+    READ build/handoff/lpa_top_shift_ss_100C_1v60.lib: cell lpa_top, 593 pins linked, clocks test_clk, 572 setup and 571 hold ends timed (worst 5.639 and 0.881 ns at a 10 ns period)
+    handoff: 83 files at 970f46a2fded (clean), 0 problems, manifest build/handoff/manifest.csv
+
+Each timing view was written in a session with one corner loaded, so the fast
+views carry the fast corner's delays (the lane's hold ends read 0.058 ns at ff
+against 0.188 ns at ss). A CI run (``.ci/run``) on a clean clone of 970f46a
+passed 27 of 27 checks.
+
+Open items
+----------
+
+No item is pending. The thin margins and the weak points are listed in the
+README and in ``recovery.rst``.
+
 Release 1.0
 ===========
 
@@ -9,7 +122,7 @@ ran on the same build. The clone rebuilt both levels' GDS byte for byte as in
 runs L6 and TS2, and every figure below equals theirs.
 
 Sign-off
-========
+--------
 
 ::
 
@@ -25,7 +138,7 @@ netlists and parasitics, the floorplan check (lane utilization 60.0%, channels
 final layouts, and the four-state reset check.
 
 Timing
-======
+------
 
 Worst slack flat across both levels, in ns, from the project's flat timing check
 on the sign-off parasitics:
@@ -51,7 +164,7 @@ at a time: the lane +0.412 ns setup and +0.048 ns hold, the top +0.521 ns and
 +0.062 ns.
 
 Static drop and power
-=====================
+---------------------
 
 =======  ======  ============================  ====================================
 Level    Rail    Worst drop                    Where
@@ -68,7 +181,7 @@ each lane. Macro power is an estimate: sign-off adds 6 mW to each macro's
 typical Liberty figure.
 
 Hand-off
-========
+--------
 
 ``make handoff`` wrote 53 files in 41 s and read back all 32 views::
 
@@ -80,7 +193,7 @@ A CI run (``.ci/run``) on a clean clone of b0b6614, whose layout inputs equal
 07e3ed9's, passed 27 of 27 checks.
 
 Open items
-==========
+----------
 
 No item is pending. The thin margins and the weak points are listed in the
 README and in ``close_block.rst``.

@@ -54,6 +54,7 @@ T21    top    8da75ca     antenna         +0.09    0.00      +0.05   0         0
 TS8    top    8da75ca     sign-off PASS   +0.096   0.00      +0.051  0         0      274,468    recovery
 T22    top    d046a93     antenna         +0.09    0.00      +0.04   0         0      274,441    recovery
 TS9    top    d046a93     sign-off PASS   +0.092   0.00      +0.039  0         0      274,441    recovery
+R2     both   970f46a     sign-off PASS   +0.092   0.00      +0.039  0         0      274,441    release
 =====  =====  ==========  ==============  =======  ========  ======  ========  =====  =========  ===============
 
 T10 and TS0 used the working tree's flow of 05:04 on a netlist that a clean build does not give, and
@@ -72,7 +73,7 @@ antenna check on one net and its record); K1 and X1 were partial sign-off runs (
 copies of R1's layout with one change each. T15 to T22 give the flow's own
 figures at its last stage, with the same extraction as sign-off.
 
-L5, L6, TS2 and R1 give sign-off's slacks (R1 the top's, from the release run) and cell area, T12 to T14 the flow's own
+L5, L6, TS2, R1 and R2 give sign-off's slacks (R1's and R2's the top's, from the release runs of 1.0 and 1.1) and cell area, T12 to T14 the flow's own
 figures at its last stage with its extraction. The lane of L6 was rebuilt byte
 for byte by the flow of 336eeae, which changed only the scan stitcher that both
 levels share.

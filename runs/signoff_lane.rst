@@ -2,8 +2,10 @@
 Whole sign-off of the lane (L1, L2, L3, L4)
 ===========================================
 
-.. image:: pictures/lpa_lane_route.png
+.. figure:: pictures/lpa_lane_route.png
    :height: 600px
+
+   The lane as released in 1.1 (run R2), not as routed in these runs.
 
 L1 was the first whole ``signoff run`` of ``lpa_lane`` on a routed lane (routed
 at 21:41, run at 21:45). It passed 21 checks and failed seven:

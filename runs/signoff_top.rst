@@ -2,8 +2,10 @@
 Whole sign-off of the top (TS0, TS1)
 ====================================
 
-.. image:: pictures/lpa_top_route.png
+.. figure:: pictures/lpa_top_route.png
    :width: 100%
+
+   The top as released in 1.1 (run R2), not as routed in these runs.
 
 The first whole run of ``lpa_top``, at 01:00 on the route of 00:50, failed
 equiv, rtl, structure, crossings, lvs, slack, electrical, levels and record. Its

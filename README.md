@@ -9,19 +9,18 @@ copies of one hardened lane partition (`lpa_lane`), twelve 256x32 SRAM macros an
 a top level (`lpa_top`) with the fragment distributor, tile sequencer, AHB-Lite
 registers and memory BIST.
 
-![Top level after routing (run T20, which differs from T22 only in two macro taps' cell sizes)](runs/pictures/lpa_top_small.png)
+![Top level as released (release run R2)](runs/pictures/lpa_top_small.png)
 
-The routed top (T20) and lane (L8) are in `runs/pictures/lpa_top_route.png` and
+The routed top and lane of the release run R2 are in `runs/pictures/lpa_top_route.png` and
 `runs/pictures/lpa_lane_route.png`.
 
-**Status: release 1.1 signed off in development runs; release run not made.**
-Both levels pass their whole sign-off run: the lane partition `lpa_lane`
-(SIGNOFF PASS, run L8) and the top `lpa_top` (SIGNOFF PASS, run TS9), and the
-project's own checks across both levels pass on those runs' netlists and
-parasitics. The release run, one `make signoff` from a clean clone, has not been
-made for release 1.1, and `v1.1` is not tagged, so release 1.0 stays the released
-design until it is. `signoff/pending`. `signoff/pending` is empty. The thinnest margins are listed under
-Release below.
+**Status: release 1.1 signed off.** One `make signoff` from a clean clone of
+commit 970f46a, with an empty build folder and the release bars, gave SIGNOFF
+PASS at both levels, the lane partition `lpa_lane` and the top `lpa_top`, and
+every project check across both levels passed on its netlists and parasitics
+(run R2). Its figures equal those of the development runs L8 (lane) and TS9
+(top), which the table below gives. `signoff/pending` is empty. The thinnest
+margins are listed under Release below.
 
 The RTL was frozen at commit 89f9a48. Two changes followed, each for the reason
 given in the specification: the reset retiming stage (release 1.0) and clock
@@ -51,17 +50,21 @@ the hand-off views (see Release below).
 | Static IR drop | 1% in a lane, 2% at the top | lane 0.018%; top 0.63%, 6 mW a macro added | L8, TS9 | lane 0.019%, top 0.90% | L6, TS2 |
 | Scan | chains within 10%, through all lanes | 16 chains of 1,434 or 1,435 flops, each through all four lanes; shift simulation passes on every chain | `make scan-shift` on T20 | 1,433 or 1,434 | TS2 |
 | Coverage, mutants | 90%; 85% and 70% caught | lines 99.5% (lane), 99.1% (top); mutants 27 of 30 and 19 of 20 (lane), 28 of 30 and 19 of 20 (top) | L8, TS9 | 99.1%; 28 of 30, 19 of 20 | B3 |
-| Sign-off | SIGNOFF PASS at every level | lane PASS (L8); top PASS (TS9); the project's checks pass on the same runs | L8, TS9 | PASS | L6, TS2 |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, top PASS, with the release bars, from a clean clone; the project's checks pass on the same run (and on L8 and TS9) | R2 | PASS | R1 |
 
 The runs are in `runs/runs.rst`, each with a short record beside it; release
 1.1's work is in `runs/recovery.rst`.
 
 ## Release
 
-Release 1.1 is built from the commit that holds this README. Its layouts passed sign-off at both
-levels in the development runs L8 and TS9, with every project check on the same
-runs, and the table above gives their figures. The release run, one `make signoff` from a clean clone of that commit with an empty build folder, has not been made, and `v1.1` is not tagged; until it passes, release 1.0 is the released design. Against release 1.0
-it draws 69.9 mW less on the workload, places 10,600 fewer cells
+Release 1.1 is commit 970f46a (tag `v1.1` on the commit that adds its record).
+One `make signoff SIGNOFF_FLAGS=--release` ran from a clean clone of that commit
+with an empty build folder, in 26 minutes, and gave SIGNOFF PASS at both levels
+with every project check passing (run R2, `runs/release.rst`). Its record check
+compared its figures with `runs/signoff.csv` (L8 and TS9) and passed at both
+levels, and slacks and power equal those runs' to the last digit. `make handoff`
+on the same build wrote 83 files and read back 62 views with no problem. Against
+release 1.0 it draws 69.9 mW less on the workload, places 10,600 fewer cells
 (diodes and hold buffers by far the most), and its hand-off constraints are plain
 SDC that name no other file, with timing models of the top for every mode.
 
@@ -70,7 +73,7 @@ and it still builds from its own commit.
 
 Open and weak items, none of them a failing check:
 
-- The top's setup slack at ss is +0.092 ns and its hold slack +0.039 ns (sign-off, TS9), down from
+- The top's setup slack at ss is +0.092 ns and its hold slack +0.039 ns (sign-off, TS9 and R2), down from
   +0.521 ns, on the path from lane 3's pixel output into the sequencer's store.
 - The insertion delay at ss is 6.272 ns against 6.8 ns. The gated branches of
   both levels are later than the ungated ones, and the tree pads every other
@@ -84,6 +87,10 @@ Open and weak items, none of them a failing check:
 - Two commit messages of the test clock's route say that it leaves the
   signed-off tree as it was; a trial build without the tap trim (X1) showed
   0.780 ns of skew, so that claim is wrong (`runs/recovery.rst`).
+- Most of the top's hold buffers (619 of 769) come from the tree stage's hold
+  repair, on 459 ends that missed its margin on placement estimates. That stage
+  was not changed, and how many of them the routed top still needs was not
+  measured (`runs/recovery.rst`).
 - The macros' Liberty charges every clock edge alike, so their 48.2 mW does not
   fall with use, and the macros' clocks are not gated.
 
