@@ -103,8 +103,14 @@ sign-off command's SDC helper, as it must::
 
 Each timing view was written in a session with one corner loaded, so the fast
 views carry the fast corner's delays (the lane's hold ends read 0.058 ns at ff
-against 0.188 ns at ss). A CI run (``.ci/run``) on a clean clone of 970f46a
-passed 27 of 27 checks.
+against 0.188 ns at ss). CI runs (``.ci/run``, empty home folder) on clean
+clones of 970f46a and of the commit that records this release passed 27 of 27
+checks each.
+
+Release 1.0 was rebuilt on the same machine after R2, by one ``make signoff``
+from a clean clone of 07e3ed9 (03:20 to 03:45). Both levels gave SIGNOFF PASS
+and every project check passed, with the lane at +0.412 ns setup and +0.048 ns
+hold, the top at +0.521 ns and +0.062 ns, and 255.7 mW, as in R1.
 
 Open items
 ----------
