@@ -48,7 +48,8 @@
     "inc": [],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=merge"
     ],
     "timescale": "1ns/1ps",
     "data": [
