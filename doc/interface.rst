@@ -150,6 +150,10 @@ Offset          Name         Access  Content
                                      2 slot 1), cleared when a run starts
 0x010 + 4n      DROPS0..3    R       lane n's drop count, 32 bits, saturating,
                                      cleared by ``rst_n`` and DROP_CLEAR
+0x020 + 4n      TILE_DROPS   R       bits 15:0 lane n's drops in the last tile
+                0..3                 whose drain has started, saturating at
+                                     0xFFFF, bits 31:16 that tile's number
+                                     (new in release 1.2)
 0x100 + 8c      PAL_RG[c]    RW      bits 15:0 red, 31:16 green of class c
                                      (c = 0 to 15)
 0x104 + 8c      PAL_B[c]     RW      bits 15:0 blue, bits 31:16 read 0
@@ -165,6 +169,36 @@ Bits   STATUS field  Meaning
 10     BIST_DONE     the last run finished, cleared when a run starts
 11     BIST_FAIL     a macro failed in the last run, cleared when a run starts
 =====  ============  ===============================================================
+
+Tile drop counts
+----------------
+
+TILE_DROPS0..3 are new in release 1.2. DROPS counts every drop since the last
+clear, and the next tile's fragments can already be dropping by the time
+software reads DROPS after a tile's ``pix_last``. TILE_DROPS give each tile's
+drops on their own.
+
+Each lane counts the drops of the tile in progress. When a tile's drain starts,
+the four counts and the tile number are copied into TILE_DROPS0..3 together, and
+the counts restart from 0 for the next tile. The copy takes effect at the end of
+the first ``clk`` cycle in which STATUS.PHASE reads DRAIN, before the tile's first
+pixel beat is offered. Every drop of a tile is counted before its drain starts,
+so the copy holds all of them. A count stays at 0xFFFF once it gets there, until
+the next tile starts from 0.
+
+The tile number is the number of drains started since ``rst_n`` was released:
+the first tile drained after a reset is number 1, and the number wraps from
+0xFFFF to 0. All four registers carry the same number. ``rst_n`` clears the
+counts and the number, so TILE_DROPS0..3 read 0 until the first drain after a
+reset. DROP_CLEAR and ``hresetn`` leave them alone, and a BIST run or INIT
+between tiles leaves them as they were.
+
+A short tile can start its drain about 12 cycles after the previous tile's
+``pix_last``, which is sooner than four AHB-Lite reads take. Software therefore
+reads the four registers and then TILE_DROPS0 again. Where all five carry the
+same number, the four counts are that tile's. A number that is more than one
+above the last one seen means that tiles were drained in between whose counts
+were not read.
 
 Lane partition ports
 ====================
@@ -318,6 +352,35 @@ during ``rst_n``      lost (a register write gets ERROR), and a ``bist_start``
 When a run is taken, BIST_PENDING falls and BIST_RUNNING rises in the same cycle,
 and BIST_DONE, BIST_FAIL and BIST_RESULT clear. At the end BIST_RUNNING falls,
 BIST_DONE is set, and the phase goes to INIT and SURFACE.
+
+Tile drop counts
+----------------
+
+Every row is new in release 1.2. N is the tile whose drain starts, and the copy
+is the edge at which TILE_DROPS take its counts.
+
+=============================================  ===================================
+Case                                           Outcome
+=============================================  ===================================
+read of TILE_DROPS in the cycle of the copy    either tile N-1's number and count
+                                               or tile N's, never a mix
+DROP_CLEAR performed in the cycle of the copy  TILE_DROPS take tile N's full
+                                               counts, DROPS clear
+drop of a tile's last fragment                 counted in that tile's TILE_DROPS
+short tile N+1 right after a long tile N       reads after N's ``pix_last`` may
+                                               already return N+1, and the number
+                                               tells which
+more than 0xFFFF drops of one lane in a tile   0xFFFF for that tile, the next
+                                               tile counts from 0
+tile with no drops                             count 0, the number still steps
+``rst_n`` alone, or with ``hresetn``           counts and number 0, a tile in
+                                               progress is not reported
+``hresetn`` alone                              unchanged
+first tile after ``rst_n``                     reads 0 until its drain starts,
+                                               then number 1
+BIST run or INIT between tiles N and N+1       tile N's values until N+1's drain
+                                               starts, which gets number N+1
+=============================================  ===================================
 
 Other cases
 -----------

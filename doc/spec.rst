@@ -39,6 +39,10 @@ Top unit                Job
 ``lpa_ahb_slave``       AHB-Lite slave on ``hclk``, with ``lpa_reg_bridge``
                         (one request/acknowledge handshake per access into the
                         ``clk`` domain) and ``lpa_regs``
+``lpa_tile_drops``      in ``lpa_regs``, counts the drops of each lane in the
+                        tile in progress and keeps the counts and number of
+                        the last tile whose drain has started (new in release
+                        1.2)
 ``lpa_mbist``           March C- controller for all twelve macros at once
 ``lpa_mem_wrap``        BIST input muxes, BIST compare and fail flag, scan shadow
                         register, macro wrapper
@@ -123,6 +127,11 @@ behind the gate reached 192 flops over 3 mm and came about 1.1 ns after every
 other branch of the top, and the tree then delayed everything else to match. So
 each of them has one gate for each lane's slice, all with the same enable.
 
+The tile drop counts (new in release 1.2) keep their branches small in the same
+way. Each of their nine 16-bit registers (a running and a held count for each
+lane, and the tile number) has a gate of its own, and the nine branches are
+alike.
+
 =====  ==============================================  ===============================
 Level  Gated register                                  Enable
 =====  ==============================================  ===============================
@@ -130,6 +139,12 @@ top    ``u_regs`` palette word, one per class and      a write to that word
        word
 top    ``u_regs`` drop counter of each lane            a drop of that lane, or
                                                        DROP_CLEAR
+top    ``u_regs.u_tile_drops`` running count of each   a drop of that lane below
+       lane (new in release 1.2)                       0xFFFF, or a drain start
+top    ``u_regs.u_tile_drops`` held count of each      a drain start
+       lane (new in release 1.2)
+top    ``u_regs.u_tile_drops`` tile number (new in     a drain start
+       release 1.2)
 top    wrapper shadow register                         ``test_mode``
 top    wrapper BIST capture                            the BIST select
 top    ``u_distributor`` held fragment k               fragment k taken at the port
@@ -343,6 +358,40 @@ Red is floor(12,884,705,280 / 524,288) = floor(24,575.6) = 24,575. Green is
 right at the clamp. Had slot 1 held 0x40000, blue would be 131,070 before the
 clamp.
 
+Tile drop counts (new in release 1.2)
+-------------------------------------
+
+``lpa_regs`` counts the drops of the lanes in two ways. DROPS0..3 count all drops
+since the last DROP_CLEAR, and ``u_tile_drops`` (``lpa_tile_drops``) keeps the
+drops of single tiles for TILE_DROPS0..3. Both count the registered copy of the
+``drop`` pulses and see each drop in the same cycle.
+
+A drain start is the ``lane_drain_start`` flop of the sequencer, which is high in
+the first cycle of DRAIN. All registers of the unit load at the edge that ends
+that cycle, and the counts and the number therefore always belong to one tile.
+
+=============  ======  ==========================================================
+Register       Flops   Behaviour
+=============  ======  ==========================================================
+running count  4 x 16  steps on each drop of its lane, stays at 0xFFFF once it
+                       gets there, and goes to 0 at a drain start
+held count     4 x 16  takes the running count of its lane at a drain start
+tile number    16      steps at each drain start and wraps from 0xFFFF to 0
+=============  ======  ==========================================================
+
+The tile number counts the drain starts since the release of ``rst_n``, and the
+first tile drained is number 1. Only ``rst_n`` clears the registers, which read 0
+until the first drain. DROP_CLEAR, ``hresetn``, BIST and INIT leave them as they
+are.
+
+TILE_DROPSn reads the tile number in bits 31:16 and the held count of lane n in
+bits 15:0. For example, when lane 2 dropped five fragments of the seventh tile
+drained since the reset, TILE_DROPS2 reads 0x00070005 from the drain start of
+that tile to the next one. The read data of the unit is 0 outside word addresses
+0x008 to 0x00B and is ORed onto the output of the read multiplexer of release
+1.1, which reads 0 at those addresses. The function thus adds gates to the
+routed read path and leaves the multiplexer as it was.
+
 Lane pipeline
 =============
 
@@ -440,6 +489,42 @@ credit is thus busy for ``DRAIN_LATENCY`` + 1 + s cycles, and to issue every
 cycle with ``pix_ready`` high the output queue holds ``DRAIN_LATENCY`` + 1 + s =
 8 + 1 + 2 = 11 entries. With ``pix_ready`` low the credits run out and nothing is
 lost.
+
+Drops ahead of the drain start (new in release 1.2)
+---------------------------------------------------
+
+A drop that reached the running count in the cycle of a drain start would be
+cleared with it and lost. Each drop of a tile reaches the running count at least
+two cycles before the copy, which rules this out. The table follows the last
+fragment of a tile, issued in cycle 0 as in the lane pipeline table, in the case
+where that fragment is dropped.
+
+=====  ==================================================================
+Cycle  Event
+=====  ==================================================================
+0      the fragment is in I
+4      M2 decides the drop
+5      the lane's ``drop`` flop is high, and the write lands at the edge
+       that ends the cycle. ``pipe_busy`` (I to W) is high for the last
+       time.
+6      the ``drop`` flop of ``lpa_regs`` is high, and the running count
+       takes the drop at the edge that ends the cycle. With ``pipe_busy``
+       low, the lane sets ``tile_done`` at the same edge.
+7      ``tile_done`` is high, and once all four lanes have it the
+       sequencer sets ``lane_drain_start``
+8      ``lane_drain_start`` is high, and the counts are copied at the
+       edge that ends the cycle
+=====  ==================================================================
+
+A lane raises ``tile_done`` only when its tile-end marker has reached the queue
+head, behind all fragments of the tile, and its pipeline is empty. The sequencer
+registers the drain start from the ``tile_done`` flops of all four lanes. Cycle 8
+is therefore the earliest drain start, and a later marker or a slower lane only
+delays it. The fragments of the next tile are taken only in its own FRAGMENT
+phase, after the ``pix_last`` of this tile, and clear and drain items do not
+drop. No drop can therefore fall in the cycle of the copy. ``lpa_tile_drops``
+asserts this in simulation from the first reset on, and the testbench runs check
+it at each drain.
 
 Resolve channels
 ----------------
@@ -544,8 +629,11 @@ macro's write channel, and the edge and middle channels the port 0 address pins
 of the stacks beside them.
 
 The RTL was frozen at commit 89f9a48. One change followed, the reset retiming
-stage described under Resets, made for the timing reason given there. The
-outline above was re-derived after the freeze to meet the utilization target as
+stage described under Resets, made for the timing reason given there. Release
+1.2 adds the tile drop counts (new in release 1.2) as a change to the routed
+layout of release 1.1. The change adds their registers, clock gates and logic,
+with OR gates on the read data, and leaves the logic of release 1.1 in place.
+The outline above was re-derived after the freeze to meet the utilization target as
 routed, and each level's pins are placed from a committed pin plan, so the pin
 order no longer follows the netlist. The integration notes give both levels' die
 and core and every pin in its order along the edges. Later RTL changes need a
