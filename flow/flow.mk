@@ -214,3 +214,6 @@ floorplan-pins-selftest: build/lpa_lane/pnr/floorplan.odb build/lpa_top/pnr/floo
 	  echo "floorplan check passed a top DEF with a moved pin"; exit 1; fi
 	grep '^FAIL pin clk: north met2 at' build/lpa_lane/pnr/selftest/moved.log
 	grep '^FAIL pin surf_data\[40\]: north met2 at' build/lpa_top/pnr/selftest/moved.log
+
+# Release 1.2 ECO stage of the top
+-include flow/eco.mk

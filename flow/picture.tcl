@@ -14,7 +14,14 @@ set pixels 2000
 if {[info exists ::env(PICTURE_PIXELS)]} {
   set pixels $::env(PICTURE_PIXELS)
 }
+# PICTURE_AREA, "x0 y0 x1 y1" in um, gives a part of the die instead of all of it
 set die [[ord::get_db_block] getDieArea]
-set longer [expr {max([$die dx], [$die dy])}]
-save_image -resolution [expr {[ord::dbu_to_microns $longer] / double($pixels)}] \
+set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+  [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area $::env(PICTURE_AREA)
+}
+lassign $area x0 y0 x1 y1
+set longer [expr {max($x1 - $x0, $y1 - $y0)}]
+save_image -area $area -resolution [expr {$longer / double($pixels)}] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
