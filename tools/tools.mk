@@ -37,19 +37,22 @@ SYNTH_ENV = SYNTH_CELLS_LIB=$(CELLS_LIB) SYNTH_SRAM_LIB=$(SRAM_LIB) SYNTH_TECH_L
 # Synthesis
 # Redone when the content of the script, the RTL or the constraints of the level changes (hash_inputs in the
 # layout flow's make file), not their dates.
-# $(1) level, $(2) its sources, $(3) views of other levels that it reads
-define synthesis
-build/$(1)/synth/$(1).inputs: tools/synth.tcl $(2) $(3) \
-	constraints/$(1).func.sdc $$(shell awk '/^source constraints\//{print $$$$2}' constraints/$(1).func.sdc) FORCE
+# $(1) module, $(2) its sources, $(3) views of other levels that it reads, $(4) output folder, $(5) constraints
+define synthesis_in
+$(4)/$(1).inputs: tools/synth.tcl $(2) $(3) \
+	$(5) $$(shell awk '/^source constraints\//{print $$$$2}' $(5)) FORCE
 	$$(hash_inputs)
 
-build/$(1)/synth/$(1).v: build/$(1)/synth/$(1).inputs
-	@rm -rf build/$(1)/synth/stages $$@
-	@mkdir -p build/$(1)/synth
-	set -o pipefail; $$(SYNTH_ENV) SYNTH_LEVEL=$(1) SYNTH_OUT=build/$(1)/synth SYNTH_RTL="$(2)" \
-	  SYNTH_SDC=constraints/$(1).func.sdc SYNTH_LANE_LIB=$$(LANE_VIEW_LIB) \
-	  $$(SYNTH) tools/synth.tcl 2>&1 | tee build/$(1)/synth/synth.log
+$(4)/$(1).v: $(4)/$(1).inputs
+	@rm -rf $(4)/stages $$@
+	@mkdir -p $(4)
+	set -o pipefail; $$(SYNTH_ENV) SYNTH_LEVEL=$(1) SYNTH_OUT=$(4) SYNTH_RTL="$(2)" \
+	  SYNTH_SDC=$(5) SYNTH_LANE_LIB=$$(LANE_VIEW_LIB) \
+	  $$(SYNTH) tools/synth.tcl 2>&1 | tee $(4)/synth.log
 endef
+
+# $(1) level, $(2) its sources, $(3) views of other levels that it reads
+synthesis = $(call synthesis_in,$(1),$(2),$(3),build/$(1)/synth,constraints/$(1).func.sdc)
 
 $(eval $(call synthesis,lpa_lane,$(LANE_RTL)))
 $(eval $(call synthesis,lpa_top,$(TOP_RTL),$(LANE_VIEW_LIB)))
@@ -67,18 +70,23 @@ equiv_without_scan_out = sed -e '/^module $(1)/,/);/s/\bscan_out\b, *//' -e 's/^
 equiv_job = sed -e 's|@CELLS_LIB@|$(CELLS_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' \
 	-e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL_S@|$(2)|' $(1)
 
-define equivalence
-build/$(1)/equiv/result.txt: build/$(1)/synth/$(1).v tools/eqcheck/$(1).yaml
-	@rm -rf build/$(1)/equiv
-	@mkdir -p build/$(1)/equiv/in
-	$$(call equiv_reference,$(1),$(2),$(3),build/$(1)/equiv)
-	$$(call equiv_without_scan_out,$(1)) build/$(1)/synth/$(1).v > build/$(1)/equiv/in/$(1).v
-	cp -r build/$(1)/synth/stages build/$(1)/equiv/in/stages
-	$$(call equiv_job,tools/eqcheck/$(1).yaml,$$(EQUIV_WALL_S)) > build/$(1)/equiv/job.yaml
-	set -o pipefail; cd $$$$(readlink -f build/$(1)/equiv) && \
+# $(1) module, $(2) its sources, $(3) words for the reference, $(4) synthesis folder, $(5) folder of the proof,
+# $(6) job file
+define equivalence_in
+$(5)/result.txt: $(4)/$(1).v $(6)
+	@rm -rf $(5)
+	@mkdir -p $(5)/in
+	$$(call equiv_reference,$(1),$(2),$(3),$(5))
+	$$(call equiv_without_scan_out,$(1)) $(4)/$(1).v > $(5)/in/$(1).v
+	cp -r $(4)/stages $(5)/in/stages
+	$$(call equiv_job,$(6),$$(EQUIV_WALL_S)) > $(5)/job.yaml
+	set -o pipefail; cd $$$$(readlink -f $(5)) && \
 	  $$(EQUIV) --config job.yaml 2>&1 | tee equiv.log
-	@grep -h -i "equivalent" build/$(1)/equiv/equiv.log | tail -1 > $$@
+	@grep -h -i "equivalent" $(5)/equiv.log | tail -1 > $$@
 endef
+
+# $(1) level, $(2) its sources, $(3) words for the reference
+equivalence = $(call equivalence_in,$(1),$(2),$(3),build/$(1)/synth,build/$(1)/equiv,tools/eqcheck/$(1).yaml)
 
 $(eval $(call equivalence,lpa_lane,$(LANE_RTL),))
 $(eval $(call equivalence,lpa_top,$(TOP_RTL),--blackbox lpa_lane))
