@@ -59,6 +59,18 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $start_cells] start cells besides fill"
+
+# Pins of each signal net, to tell at routing which nets of release 1.1 the ECO changed
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]]
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set start_pins([$net getName]) [net_pins $net]
+  }
+}
 remove_fillers
 global_route -start_incremental
 
@@ -532,7 +544,29 @@ if {[llength [scan_check_clock_gates scan_en]] > 0} {
 }
 
 # Routing of the changed nets
-# Only nets whose pins changed have lost their wires, and the router routes those alone.
+# Only nets whose pins changed have lost their wires. Every other net of release 1.1 is dont_touch from here on,
+# so that repair leaves it alone and the routers keep its wires where they can. The detailed router still moves
+# the wires of about a thousand of them to make way (run E14). Fixed wires would hold them, but shut 114 new
+# pins in (E15), and naming them as the nets that give way last changed nothing (E16).
+proc hold_unchanged_nets {} {
+  set held {}
+  set changed 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![info exists ::start_pins($name)]} {
+      continue
+    }
+    if {[net_pins $net] eq $::start_pins($name)} {
+      lappend held $name
+    } else {
+      incr changed
+    }
+  }
+  set_dont_touch [get_nets $held]
+  puts "eco: $changed nets of release 1.1 changed, [llength $held] held as they were"
+}
+
+hold_unchanged_nets
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/tiles_drc.rpt
 
@@ -650,6 +684,9 @@ proc clock_sources {lane} {
 }
 
 for {set lane 0} {$lane < 4} {incr lane} {
+  unset_dont_touch [get_nets [lmap net [clock_sources $lane] { $net getName }]]
+}
+for {set lane 0} {$lane < 4} {incr lane} {
   set buffer [$block findInst tile_clock_buffer_$lane]
   set cell [get_cells tile_clock_buffer_$lane]
   set before [span [new_flop_times $lane]]
@@ -680,6 +717,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
   puts [format "balance: lane %d flops %.3f .. %.3f ns before, %.3f .. %.3f ns with %s on %s" $lane \
     [lindex $before 0] [lindex $before 2] $early $late $size [$source getName]]
 }
+
+hold_unchanged_nets
 
 # Repair
 # Hold is repaired to the routed stage's margin at the fast corner, 0.05 ns, and slew, load and setup where the
@@ -716,19 +755,26 @@ report_new_branches $build_dir/reports/tiles_branches.rpt
 # Antenna diodes
 # The changed nets are checked with the views that sign-off reads. Each gate over a limit takes diodes beside its
 # pin, two more than the ratio asks for, as the routed top's own diodes do. A gate that would take more than four,
-# at the end of a long scan hop, gets a buf_16 beside it instead, whose large input takes the long wire.
+# at the end of a long scan hop, gets a buf_16 beside it instead, whose large input takes the long wire. A diode
+# adds load to its net, so slew and load are repaired again after each round, and the check runs again.
 set antenna_lefs [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$sram.lef $lane_dir/lpa_lane.lef]
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set gates $build_dir/reports/tiles_antenna_gates.txt
-exec env ANTENNA_LEFS=$antenna_lefs ANTENNA_DEF=$build_dir/tiles_repaired.def ANTENNA_OUT=$gates \
-  openroad -no_splash -exit flow/antenna_check.tcl >@ stdout
-set stream [open $gates]
-set lines [split [string trim [read $stream]] \n]
-close $stream
-if {[llength $lines] > 0} {
+set diodes 0
+set buffers 0
+for {set round 0} {1} {incr round} {
+  exec env ANTENNA_LEFS=$antenna_lefs ANTENNA_DEF=$build_dir/tiles_repaired.def ANTENNA_OUT=$gates \
+    openroad -no_splash -exit flow/antenna_check.tcl >@ stdout
+  set stream [open $gates]
+  set lines [split [string trim [read $stream]] \n]
+  close $stream
+  if {[llength $lines] == 0} {
+    break
+  }
+  if {$round == 2} {
+    error "antenna: [llength $lines] gates over a limit after two rounds, see $gates"
+  }
   global_route -start_incremental
-  set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-  set diodes 0
-  set buffers 0
   foreach line $lines {
     lassign $line inst_name pin_name ratio limit
     set inst [antenna_find_inst $block $inst_name]
@@ -756,10 +802,12 @@ if {[llength $lines] > 0} {
       incr diodes
     }
   }
+  repair_design -slew_margin 10 -cap_margin 10
   legalize_new
   global_route -end_incremental
   detailed_route -output_drc $build_dir/reports/tiles_drc.rpt
-  puts "antenna: $diodes diodes and $buffers buffers on [llength $lines] gates"
+  extract_stage tiles_repaired
+  puts "antenna: $diodes diodes and $buffers buffers in all after round $round, on [llength $lines] gates"
 }
 
 # Fill, and a check that no start cell moved, changed or went
@@ -779,6 +827,7 @@ if {$moved} {
   error "eco: $moved start cells moved, changed or removed"
 }
 unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
 foreach inst $start_cells {
   $inst setPlacementStatus $status_before([$inst getName])
 }
