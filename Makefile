@@ -5,11 +5,13 @@ export PYTHON
 
 LEVELS := lpa_lane lpa_top
 
-.PHONY: handoff flow-gate flow-gate-selftest help test ci signoff signoff-lane signoff-top early lock bench-signoff mutants-signoff
+.PHONY: handoff flow-gate flow-gate-selftest help test ci signoff signoff-1.1 signoff-lane signoff-top signoff-top-eco early lock \
+	bench-signoff mutants-signoff
 
 help:
-	@echo "make test      the CI checks (same as .ci/run)"
-	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command"
+	@echo "make test         the CI checks (same as .ci/run)"
+	@echo "make signoff      release 1.1's levels and the ECO'd top from a clean checkout to GDS, then the sign-off command"
+	@echo "make signoff-1.1  release 1.1's sign-off, with its own top"
 
 # Tool recipes, testbench, model and layout flow
 -include tools/tools.mk
@@ -18,10 +20,14 @@ help:
 -include flow/flow.mk
 -include checks/checks.mk
 
+# Release 1.2's patched sources, their synthesis and tests, and the checks of the ECO'd top
+-include eco/eco.mk
+
 # CI: each check runs even if an earlier one failed, and the summary line counts them
 CI_CHECKS ?= model-test cases-check bench-signoff synth-lane synth-top equiv-lane equiv-top \
 	place-lane place-top final-lane final-top equiv-route-lane equiv-route-top equiv-route-selftest flow-gate early floorplan-check floorplan-check-selftest bist-fault xcheck xcheck-bad init-bad \
-	scan-check scan-check-selftest scan-shift scan-shift-selftest flow-gate-selftest
+	scan-check scan-check-selftest scan-shift scan-shift-selftest flow-gate-selftest \
+	eco-src model-test-eco cases-check-eco bench-signoff-eco synth-top-eco synth-tile-drops equiv-top-eco equiv-tile-drops
 
 test ci:
 	$(PYTHON) scripts/run_checks.py $(CI_CHECKS)
@@ -41,11 +47,24 @@ early:
 	signoff run signoff/lpa_lane.toml --early build/lpa_lane/pnr/place.def --out build/signoff/lpa_lane.early
 	signoff run signoff/lpa_top.toml --early build/lpa_top/pnr/place.def --out build/signoff/lpa_top.early
 
-# Whole sign-off, lane first, then the project's own checks on the sign-off
-# run's netlists and parasitics, the floorplan and scan checks on the final
-# layouts, and the four-state reset check. The top's run reads the lane's, so
-# the two never run side by side, even under -j.
+# Whole sign-off of release 1.2: release 1.1's lane and top are built, the ECO
+# stage adds the tile drop registers to the routed top, and the lane and the
+# ECO'd top are signed off, lane first. Then come the project's own checks on
+# the sign-off runs' netlists and parasitics, the floorplan and scan checks on
+# the ECO'd layout, and the four-state reset check, the BIST run and its fault
+# test on the patched RTL. The top's run reads the lane's, so the two never run
+# side by side, even under -j.
 signoff:
+	$(MAKE) signoff-lane
+	$(MAKE) final-top
+	$(MAKE) signoff-top-eco
+	$(MAKE) checks-eco
+	$(MAKE) floorplan-check-eco
+	$(MAKE) scan-check-eco scan-shift-eco
+	$(MAKE) xcheck-eco bench-bist-eco bist-fault-eco
+
+# Release 1.1's whole sign-off, as it was released
+signoff-1.1:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-top
 	$(MAKE) checks CHECK_STAGE=signoff
@@ -61,6 +80,11 @@ signoff-lane: final-lane
 
 signoff-top: final-top signoff/lpa_top.sources.toml
 	signoff run signoff/lpa_top.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/lpa_top
+
+# The ECO'd top keeps release 1.1's grid, and so its supply feed points
+signoff-top-eco: final-lane build/lpa_top_eco/pnr/final.def build/lpa_top_eco/final.gds build/lpa_top_eco/synth/lpa_top.v \
+	signoff/lpa_top.sources.toml
+	signoff run signoff/lpa_top_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/lpa_top_eco
 
 # Supply feed points of the top for the IR analysis, at the strap ends on the die edges
 signoff/lpa_top.sources.toml: build/lpa_top/pnr/final.def scripts/power_sources.py
@@ -98,12 +122,19 @@ include tools/handoff.mk
 
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff.work
-HANDOFF_SIGNOFF := build/signoff
-HANDOFF_CHECKS := build/checks/signoff
+HANDOFF_CHECKS := build/checks/eco_signoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_PAIRS := fast:ff_n40C_1v95 typical:tt_025C_1v80 slow:ss_100C_1v60
 HANDOFF_ALLOW_STALE ?=
-TOP_STAGE_DB := build/lpa_top/pnr/$(FINAL_STAGE).odb
+# Release 1.2 hands off the ECO'd top with release 1.1's lane. HANDOFF_SIGNOFF holds a link for each level to
+# the sign-off run of its final layout, under the level's name.
+HANDOFF_SIGNOFF := build/handoff.runs
+HANDOFF_TOP_RUN := build/signoff/lpa_top_eco
+HANDOFF_LANE_RUN := build/signoff/lpa_lane
+HANDOFF_TOP_GDS := build/lpa_top_eco/final.gds
+TOP_STAGE := tiles
+TOP_STAGE_DB := build/lpa_top_eco/pnr/$(TOP_STAGE).odb
+TOP_STAGE_INPUTS := build/lpa_top_eco/pnr/$(TOP_STAGE).inputs
 HANDOFF_TOP_MODES := func shift capture mbist
 HANDOFF_MODE_FILES := lpa_lane.func lpa_lane.shift $(addprefix lpa_top.,$(HANDOFF_TOP_MODES))
 
@@ -122,12 +153,18 @@ handoff_extras = case $$file in (lpa_top.func|lpa_top.mbist) echo " with scan_ho
 handoff_copy = cp $(1) $(HANDOFF)/$(2) && printf '%s\t%s\t%s\n' "$(2)" "$(3)" "$(1)" >> $(HANDOFF_WORK)/origins.txt
 handoff_run = sign-off run $(HANDOFF_SIGNOFF)/$(1) of $$(date -r $(HANDOFF_SIGNOFF)/$(1)/report.json '+%Y-%m-%d %H:%M')
 
-handoff:
+.PHONY: handoff-runs
+handoff-runs:
+	rm -rf $(HANDOFF_SIGNOFF) && mkdir -p $(HANDOFF_SIGNOFF)
+	ln -s $$(readlink -f $(HANDOFF_TOP_RUN)) $(HANDOFF_SIGNOFF)/lpa_top
+	ln -s $$(readlink -f $(HANDOFF_LANE_RUN)) $(HANDOFF_SIGNOFF)/lpa_lane
+
+handoff: handoff-runs
 	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	touch $(HANDOFF_WORK)/origins.txt $(HANDOFF_WORK)/readback.txt
 
 # Layout
-	$(call handoff_copy,build/lpa_top/final.gds,lpa_top.gds,flow: streamed from final.def with the lanes and SRAMs merged)
+	$(call handoff_copy,$(HANDOFF_TOP_GDS),lpa_top.gds,flow: streamed from final.def with the lanes and SRAMs merged)
 	$(call handoff_copy,build/lpa_lane/final.gds,lpa_lane.gds,flow: streamed from final.def)
 	$(call handoff_copy,$(LANE_ABSTRACT)/lpa_lane.lef,lpa_lane.lef,flow: lane abstract from $(LANE_ABSTRACT_STAGE).odb)
 
@@ -170,14 +207,14 @@ handoff:
 	    printf '%s\t%s\t%s\n' $$name.sdc "handoff: in line$$($(handoff_extras)) without set_driving_cell, $(call handoff_references,lpa_top,$$mode,$$lib)" \
 	      constraints/lpa_top.$$mode.sdc >> $(HANDOFF_WORK)/origins.txt; \
 	    lef=; if [ $$mode.$$corner = func.slow ]; then lef=$(HANDOFF)/lpa_top.lef; fi; \
-	    FLOW_CORNERS=$$corner HANDOFF_LEVEL=lpa_top HANDOFF_MODE=$$mode HANDOFF_STAGE=$(FINAL_STAGE) HANDOFF_OUT=$(HANDOFF) \
+	    FLOW_CORNERS=$$corner HANDOFF_LEVEL=lpa_top HANDOFF_MODE=$$mode HANDOFF_STAGE=$(TOP_STAGE) HANDOFF_DB=$(TOP_STAGE_DB) HANDOFF_OUT=$(HANDOFF) \
 	      HANDOFF_SDC=$(HANDOFF)/$$name.sdc HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/lpa_top/parasitics/$$lib.spef HANDOFF_LEF=$$lef \
 	      $(HANDOFF_MODEL) > $(HANDOFF_WORK)/model.$$name.log 2>&1 || { tail -20 $(HANDOFF_WORK)/model.$$name.log; exit 1; }; \
-	    printf '%s\t%s\t%s\n' $$name.lib "handoff: $$mode mode from $(FINAL_STAGE).odb with $(call handoff_run,lpa_top) parasitics" \
+	    printf '%s\t%s\t%s\n' $$name.lib "handoff: $$mode mode from $(TOP_STAGE).odb with $(call handoff_run,lpa_top) parasitics" \
 	      $(TOP_STAGE_DB) >> $(HANDOFF_WORK)/origins.txt; \
 	  done; \
 	done
-	printf '%s\t%s\t%s\n' lpa_top.lef "handoff: from $(FINAL_STAGE).odb" $(TOP_STAGE_DB) >> $(HANDOFF_WORK)/origins.txt
+	printf '%s\t%s\t%s\n' lpa_top.lef "handoff: from $(TOP_STAGE).odb" $(TOP_STAGE_DB) >> $(HANDOFF_WORK)/origins.txt
 
 # Netlists and parasitics as sign-off exported and extracted them
 	for level in $(LEVELS); do \
@@ -228,7 +265,7 @@ handoff:
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --origins $(HANDOFF_WORK)/origins.txt \
 	  --readback $(HANDOFF)/readback.txt \
 	  --signoff $(HANDOFF_SIGNOFF)/lpa_top/report.json --signoff $(HANDOFF_SIGNOFF)/lpa_lane/report.json \
-	  --level lpa_top=build/lpa_top/pnr/$(FINAL_STAGE).inputs --level lpa_lane=$(LANE_ABSTRACT)/lpa_lane.inputs \
+	  --level lpa_top=$(TOP_STAGE_INPUTS) --level lpa_lane=$(LANE_ABSTRACT)/lpa_lane.inputs \
 	  $(if $(HANDOFF_ALLOW_STALE),--allow-stale) -o $(HANDOFF)/manifest.csv
 
 # The read-back must refuse a constraint file that still sources the sign-off command's SDC library, as the
@@ -237,7 +274,7 @@ HANDOFF_SELFTEST := build/handoff.selftest
 HANDOFF_SOURCED := ^FAIL $(HANDOFF_SELFTEST)/lpa_lane.func.sdc: another file is sourced or named, first at line [0-9]*: source /
 
 .PHONY: handoff-selftest
-handoff-selftest:
+handoff-selftest: handoff-runs
 	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
 	awk '$(INLINE_SDC)' constraints/lpa_lane.func.sdc > $(HANDOFF_SELFTEST)/lpa_lane.func.sdc
 	$(call handoff_plain,$(HANDOFF_SELFTEST)/lpa_lane.func.sdc,lpa_lane,func,ss_100C_1v60,$(HANDOFF_SELFTEST)/lpa_lane.func.ss_100C_1v60.sdc)

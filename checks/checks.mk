@@ -10,6 +10,10 @@ SIGNOFF_OUT ?= build/signoff
 CHECK_LEVELS := lpa_top lpa_lane
 CHECK_NETLISTS := $(foreach level,$(CHECK_LEVELS),$(CHECK_VIEWS)/$(level).v)
 
+# Sign-off run of each level that CHECK_STAGE=signoff reads
+CHECK_RUN_lpa_top ?= $(SIGNOFF_OUT)/lpa_top
+CHECK_RUN_lpa_lane ?= $(SIGNOFF_OUT)/lpa_lane
+
 # $(1) check, $(2) views folder, $(3) corner
 check_session = CHECK_VIEWS=$(2) CHECK_STAGE=$(CHECK_STAGE) CHECK_CORNER=$(3) $(PNR) checks/$(1).tcl
 
@@ -23,11 +27,14 @@ endef
 
 # Netlist and parasitics of each level
 ifeq ($(CHECK_STAGE),signoff)
-$(CHECK_NETLISTS): $(CHECK_VIEWS)/%.v: $(SIGNOFF_OUT)/%/layout/final.v
-	@mkdir -p $(@D)
-	for corner in $(CHECK_CORNERS); do cp $(SIGNOFF_OUT)/$*/parasitics/$$corner.spef $(@D)/$*.$$corner.spef || exit 1; done
-	echo "$* final.v of $$(date -r $< '+%Y-%m-%d %H:%M'), parasitics of the sign-off run" > $(@D)/$*.source
-	cp $< $@
+define signoff_views
+$(CHECK_VIEWS)/$(1).v: $(CHECK_RUN_$(1))/layout/final.v
+	@mkdir -p $$(@D)
+	for corner in $$(CHECK_CORNERS); do cp $(CHECK_RUN_$(1))/parasitics/$$$$corner.spef $$(@D)/$(1).$$$$corner.spef || exit 1; done
+	echo "$(1) final.v of $$$$(date -r $$< '+%Y-%m-%d %H:%M'), parasitics of the sign-off run" > $$(@D)/$(1).source
+	cp $$< $$@
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call signoff_views,$(level))))
 else
 $(CHECK_NETLISTS): $(CHECK_VIEWS)/%.v: build/%/pnr/$(CHECK_STAGE).odb checks/extract.tcl
 	@mkdir -p $(@D)
@@ -46,7 +53,9 @@ flat-timing: $(CHECK_NETLISTS)
 ifeq ($(CHECK_STAGE),signoff)
 CLOCK_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_TT_VIEWS := $(foreach level,$(CHECK_LEVELS),$(CHECK_VIEWS)/$(level).tt_025C_1v80.spef)
-$(CLOCK_TT_VIEWS): $(CHECK_VIEWS)/%.tt_025C_1v80.spef: $(SIGNOFF_OUT)/%/parasitics/tt_025C_1v80.spef | $(CHECK_NETLISTS)
+$(foreach level,$(CHECK_LEVELS),$(eval $(CHECK_VIEWS)/$(level).tt_025C_1v80.spef: \
+	$(CHECK_RUN_$(level))/parasitics/tt_025C_1v80.spef | $(CHECK_NETLISTS)))
+$(CLOCK_TT_VIEWS):
 	cp $< $@
 else
 CLOCK_CORNERS ?= $(CHECK_CORNERS)

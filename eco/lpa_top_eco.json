@@ -71,7 +71,9 @@
       "+test=ahb",
       "+test=reset_main",
       "+test=reset_bus",
-      "+test=reset_both +verilator+rand+reset+2"
+      "+test=reset_both +verilator+rand+reset+2",
+      "+test=tile_drops",
+      "+test=tile_drops_saturate"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2,9 +2,11 @@
 
 PYTHON ?= python3
 
-MODEL_DIR := model
+# SOURCE_ROOT names a folder that holds a patched copy of model/; by default the committed one is tested.
+SOURCE_ROOT ?=
+MODEL_DIR := $(if $(SOURCE_ROOT),$(SOURCE_ROOT)/)model
 CASE_DIR := tests/cases
-MODEL_BUILD := build/model
+MODEL_BUILD ?= build/model
 
 # Bytecode and the test cache go to build/, so the source folder stays clean.
 MODEL_ENV := PYTHONPYCACHEPREFIX=$(MODEL_BUILD)/pycache

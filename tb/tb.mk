@@ -9,12 +9,15 @@ BENCH_PERIOD_NS ?= 9.615
 KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 # Sources
-RTL_FILES := rtl/lpa_pkg.sv $(filter-out rtl/lpa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# SOURCE_ROOT names a folder that holds patched copies of rtl/ and tb/; by default the committed ones are read.
+SOURCE_ROOT ?=
+bench_root := $(if $(SOURCE_ROOT),$(SOURCE_ROOT)/)
+RTL_FILES := $(bench_root)rtl/lpa_pkg.sv $(filter-out $(bench_root)rtl/lpa_pkg.sv,$(sort $(wildcard $(bench_root)rtl/*.sv)))
 KIT_FILES := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
-SRAM_MODEL := tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
-SRAM_FAULTY := tb/models/sram_faulty.sv
-BENCH_FILES := tb/lpa_tb_handshake.sv tb/lpa_tb_ahb.sv tb/lpa_tb.sv
-XCHECK_FILES := tb/xcheck_tb.sv
+SRAM_MODEL := $(bench_root)tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+SRAM_FAULTY := $(bench_root)tb/models/sram_faulty.sv
+BENCH_FILES := $(addprefix $(bench_root)tb/,lpa_tb_handshake.sv lpa_tb_ahb.sv lpa_tb.sv)
+XCHECK_FILES := $(bench_root)tb/xcheck_tb.sv
 CASE_FILES := $(wildcard tests/cases/*.hex)
 
 # Runs of lpa_tb, each with its own plusargs

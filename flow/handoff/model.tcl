@@ -16,7 +16,11 @@ set corner [lindex $flow_corners 0]
 set lib_name ${design}_${mode}_$corner_lib($corner)
 
 read_kit_timing $block_libs
-read_db $build_dir/$stage.odb
+set database $build_dir/$stage.odb
+if {[info exists ::env(HANDOFF_DB)] && $::env(HANDOFF_DB) ne ""} {
+  set database $::env(HANDOFF_DB)
+}
+read_db $database
 
 # Parasitics as sign-off extracted them from the same layout
 read_spef $spef
