@@ -16,8 +16,12 @@ of nearly every register and the lane's share of the clock insertion) by a
 reviewer who had no part in it and was given the statement of work, the plan
 before and after, and the RTL's changes. It found no functional fault in the
 enables, which it traced cycle by cycle through the merge loop, clear and drain
-items, every resolve width, the queues, the store, reset, MBIST and INIT. A row
-marked open is listed among the pending items.
+items, every resolve width, the queues, the store, reset, MBIST and INIT. The
+ER rows come from a review of release 1.2's change, the tile drop registers added
+to the routed top as an ECO, by a reviewer who had no part in it and was given
+the statement of work, the plan's section on the change, and the interface
+specification and RTL of release 1.1 for its claims. A row marked open is listed
+among the pending items.
 
 =====  ==============================================  ========  ==========================================  ==============================
 ID     Failing case                                    Severity  Fix, or reason for none                     Covered by
@@ -136,4 +140,27 @@ GR-4   The tightest gate enables come from ports       low       The specificati
        wrong ones.                                               ``pal_write``.
 GR-5   The scan section gave the lane's tree as        low       The figure is now 1.1 to 3.1 ns.            the clock tree check on TS9
        1 to 2.5 ns.
+ER-1   Tile N+1's surface is in before tile N's        high      A 16-bit tile number, stepped at every      testbench run test=tile_drops
+       ``pix_last`` (cycle P), and its only fragment             drain start and cleared by ``rst_n``, is    of the patched bench: a short
+       beat is a ``frag_last`` with ``frag_keep`` 00.            copied with the counts and read in bits     tile right after a long one,
+       The drain starts at P+12, about 115 ns after              31:16 of each TILE_DROPS register.          the four registers read across
+       ``pix_last``, while one AHB-Lite read takes at                                                        the copy, each pair checked
+       least 100 ns, so four reads could mix tiles N                                                         against the model
+       and N+1 with nothing to tell which.
+ER-2   Release 1.1 meets hold by +0.039 ns at ff       medium    The ECO stage repairs hold to the routed    the sign-off run of the ECO'd
+       after 769 hold buffers. Some 144 new flops on             stage's margin at ff, and slew, load and    top, with the frozen figures
+       short paths and their chain hops add ends of              antennas on the changed nets, and the       beside their targets
+       the same kind, and the rerouted nets fall                 cells-added target allows for that
+       under the slew and antenna rules, so an ECO               repair.
+       that only places and routes fails, and so does
+       a target of the patch's size alone.
+ER-3   The new registers reach the bus only through    low       The old multiplexer stays, and a decoded    the frozen check of the ECO
+       the bridge's read data, whose fan-in cone is              TILE_DROPS term is ORed into the read       configuration, with cells
+       the whole read multiplexer. Copying that cone             data, which the old multiplexer already     removed at none
+       leaves the old multiplexer without loads, and             holds at 0 for 0x020 to 0x02C.
+       removing it fails the frozen placement check.
+ER-4   The plan's list of checks to run again left     low       Both run on the ECO'd top with the others.  ``make signoff`` of the release
+       out the four-state reset check, with some 144
+       more reset flops, and the floorplan check of
+       the placed top.
 =====  ==============================================  ========  ==========================================  ==============================

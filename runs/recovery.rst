@@ -67,8 +67,9 @@ are those of release 1.0 (now numbered 7, 8 and 99). The lane's are 1.0's three
 the lane's sign-off bench, the workload run alone, never makes. A copy of the
 1.0 RTL and one of the gated RTL, each with that mutation, both pass the
 workload run and both fail the merge run, so it is a gap of the lane's bench
-draw that was there before, not a fault of the gating. The testbench is locked,
-so no test was added for it.
+draw that was there before, not a fault of the gating. The testbench was locked,
+so no test was added for it then. Release 1.2 adds the merge run to the lane's
+bench, which catches it (run L9, in the testbench record).
 
 The change was reviewed against the requirements by a reviewer who had no part
 in it, and its findings are rows GR-1 to GR-5 of the design review.

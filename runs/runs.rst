@@ -55,6 +55,18 @@ TS8    top    8da75ca     sign-off PASS   +0.096   0.00      +0.051  0         0
 T22    top    d046a93     antenna         +0.09    0.00      +0.04   0         0      274,441    recovery
 TS9    top    d046a93     sign-off PASS   +0.092   0.00      +0.039  0         0      274,441    recovery
 R2     both   970f46a     sign-off PASS   +0.092   0.00      +0.039  0         0      274,441    release
+L9     lane   e3d55b1     sign-off PASS   +0.501   0.00      +0.054  0         0      234,877    eco
+E1     top    e3d55b1+    route, stopped  -13.37             +0.01   1,052     14946             eco
+E10    top    9fba0f3+    tiles           +0.06    0.00      +0.05   0         0                 eco
+ES2    top    9fba0f3+    sign-off FAIL   +0.063   0.00      +0.049  0         0      281,999    eco
+E12    top    9fba0f3+    tiles           +0.08    0.00      +0.05   0         0                 eco
+ES3    top    9fba0f3+    sign-off PASS   +0.079   0.00      +0.051  0         0      282,495    eco
+ES4    top    ebfc993     sign-off PASS   +0.081   0.00      +0.051  0         0      282,482    eco
+E14    top    ebfc993+    tiles           +0.08    0.00      +0.04   0         0                 eco
+E15    top    ebfc993+    route, stopped                                                         eco
+ES5    top    ebfc993+    sign-off FAIL   +0.083   0.00      +0.037  0         0      282,010    eco
+E17    top    81d84b0     tiles           +0.08    0.00      +0.04   0         0                 eco
+ES6    top    81d84b0     sign-off FAIL   +0.083   0.00      +0.037  0         0      282,018    eco
 =====  =====  ==========  ==============  =======  ========  ======  ========  =====  =========  ===============
 
 T10 and TS0 used the working tree's flow of 05:04 on a netlist that a clean build does not give, and
@@ -72,6 +84,8 @@ failed only their record of the earlier figures, TS4 also the port buffer of
 antenna check on one net and its record); K1 and X1 were partial sign-off runs (parasitics and timing) on
 copies of R1's layout with one change each. T15 to T22 give the flow's own
 figures at its last stage, with the same extraction as sign-off.
+
+L9 and ES2 to ES6 give sign-off's slacks and cell area; L9 is release 1.1's lane with the merge run in its bench, and ES2 to ES6 are sign-off runs of the ECO'd top of release 1.2 (ES2 failed the clock slew of the new flops, ES5 one new net's slew and load, ES5 and ES6 gate-level runs of the patched testbench, and ES5 and ES6 have the goal on nets rerouted open). E1 to E17 are runs of the ECO stage, with the flow's own figures at its end; E1 stopped in detailed routing, E15 found no pin access, and the runs between those shown are in the ECO's record. ``+`` after a commit marks a working tree with the stage's later changes.
 
 L5, L6, TS2, R1 and R2 give sign-off's slacks (R1's and R2's the top's, from the release runs of 1.0 and 1.1) and cell area, T12 to T14 the flow's own
 figures at its last stage with its extraction. The lane of L6 was rebuilt byte

@@ -31,3 +31,20 @@ lpa_top,setup_slack_ns,0.092341
 lpa_top,synth_cells,11909
 lpa_top,timed_endpoints,51375
 lpa_top,wire_length_um,2.43855e+06
+lpa_top_eco,bench_cycles,6660
+lpa_top_eco,bench_drain_cycles,256
+lpa_top_eco,bench_fragments_per_kcycle,2000
+lpa_top_eco,bench_mbist_cycles,5344
+lpa_top_eco,cell_area_um2,282018
+lpa_top_eco,core_area_um2,5.70648e+06
+lpa_top_eco,die_area_um2,5.73447e+06
+lpa_top_eco,excepted_endpoints,762
+lpa_top_eco,exceptions,28
+lpa_top_eco,hold_slack_ns,0.036543
+lpa_top_eco,max_delays_ns,69.615
+lpa_top_eco,period_ns,9.615
+lpa_top_eco,power_mw,186.233
+lpa_top_eco,setup_slack_ns,0.082539
+lpa_top_eco,synth_cells,12422
+lpa_top_eco,timed_endpoints,52850
+lpa_top_eco,wire_length_um,2.54743e+06

@@ -203,3 +203,30 @@ Not checked: ``test_clk`` is never toggled and scan never runs, and the length o
 the INIT that follows a BIST run is not checked. The run "before" had no lock
 check, since it ran outside the working tree.
 
+
+Runs L9 and ES6: the lane's merge run and the tile drop tests
+=============================================================
+
+Lane mutant 29 (``lpa_merge.sv``, line 82, bit 1 of the weakness compare
+stuck at 0) survived release 1.1's lane bench, which ran the workload alone and
+never makes a near-tie against slot 1. The lane's design file now also runs
+``+test=merge``, the top bench's merge run, which makes that case; the workload
+run, its figures and the power workload are unchanged. In the lane's mutant run
+(L9) 29 is caught by the merge run:
+
+.. code-block:: text
+
+    29,all,caught,test=merge,"rtl/lpa_merge.sv:82: bit 1 of '~{2'b0, b[WEAK_BITS-1:0]}' stuck at 0, ..."
+
+==================  ===============  ===============
+Item (lane)         L8               L9
+==================  ===============  ===============
+mutants, all        27 of 30         28 of 30
+mutants, control    19 of 20         19 of 20
+survivors           25, 26, 29, 97   25, 26, 97
+==================  ===============  ===============
+
+Release 1.2's bench is the patched testbench of ``eco/tb.patch``, with two more
+runs, ``tile_drops`` and ``tile_drops_saturate``, on the patched RTL. On the
+ECO'd top's configuration the mutants are 28 of 30 and 19 of 20, and the lines
+and branches 99.3% and 99.1% (ES6).
