@@ -82,7 +82,7 @@ signoff-top: final-top signoff/lpa_top.sources.toml
 	signoff run signoff/lpa_top.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/lpa_top
 
 # The ECO'd top keeps release 1.1's grid, and so its supply feed points
-signoff-top-eco: final-lane build/lpa_top_eco/pnr/final.def build/lpa_top_eco/final.gds build/lpa_top_eco/synth/lpa_top.v \
+signoff-top-eco: $(ECO_APPLIED) final-lane build/lpa_top_eco/pnr/final.def build/lpa_top_eco/final.gds build/lpa_top_eco/synth/lpa_top.v \
 	signoff/lpa_top.sources.toml
 	signoff run signoff/lpa_top_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/lpa_top_eco
 
