@@ -196,7 +196,9 @@ between tiles leaves them as they were.
 A short tile can start its drain about 12 cycles after the previous tile's
 ``pix_last``, which is sooner than four AHB-Lite reads take. Software therefore
 reads the four registers and then TILE_DROPS0 again. Where all five carry the
-same number, the four counts are that tile's. A number that is more than one
+same number, the four counts are that tile's. Two copies are at least one drain
+apart (256 cycles at three resolve channels), so a second pass of five reads
+made right after a first that did not agree always agrees. A number that is more than one
 above the last one seen means that tiles were drained in between whose counts
 were not read.
 
@@ -366,6 +368,9 @@ read of TILE_DROPS in the cycle of the copy    either tile N-1's number and coun
                                                or tile N's, never a mix
 DROP_CLEAR performed in the cycle of the copy  TILE_DROPS take tile N's full
                                                counts, DROPS clear
+drop in the cycle a DROP_CLEAR is performed    counted in the tile's TILE_DROPS,
+                                               though not in DROPS
+write to TILE_DROPS0..3                        ignored, with an OKAY response
 drop of a tile's last fragment                 counted in that tile's TILE_DROPS
 short tile N+1 right after a long tile N       reads after N's ``pix_last`` may
                                                already return N+1, and the number
