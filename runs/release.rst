@@ -2,6 +2,75 @@
 Releases
 ========
 
+Release 1.2
+===========
+
+Release 1.2 is commit 7178d35, release 1.1 with the tile drop registers added
+to its routed top by an ECO, and the views that ``make signoff`` and
+``make handoff`` build from it (run R3). It is not signed off: the ECO'd top's
+sign-off fails on gate-level simulation, and its goal on nets rerouted is open.
+
+One ``make signoff`` ran from a clean clone of that commit with an empty build
+folder (08:29 to 08:57), without the release bars, which fail on any open item
+by design. It built release 1.1's lane and top, the patched sources and their
+synthesis, ran the ECO stage, and signed off the lane and the ECO'd top. The
+ECO'd top's run failed, so make stopped there, and a second make on the same
+build ran the rest of the target's steps: the project's checks on the ECO'd
+top, the floorplan and scan checks, the shift simulation, the four-state reset
+check, and the BIST run and its fault test on the patched RTL.
+
+Sign-off
+--------
+
+::
+
+    SIGNOFF PASS lpa_lane: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    FAIL  gatesim      22 of 24 items passed
+            fail synth/test=tile_drops: fails from ones: ... read sweep: the copy never fell among the reads
+            fail final/test=tile_drops: fails from seed2, seed3, ones: ... read sweep: the copy never fell among the reads
+    OPEN  goals        8 of 9 items passed
+            fail nets_rerouted: 1722 (at most 660) [open: ...]
+    PASS  record       19 of 19 items passed
+    SIGNOFF FAIL lpa_top_eco (not signed off): 29 passed; failed: gatesim; open: goals; not applicable: lock, rebuilt, faults
+
+Every other check of the ECO'd top passed, among them frozen (ports, pins, pin
+order, outline and placement unchanged; 593 cells added, none removed, moved or
+resized), equiv and rtl against the patched RTL, slack in every mode and
+corner, clocks, electrical, DRC, LVS, IR, bench (12 runs), coverage and mutants.
+The record check compared the figures with ``runs/signoff.csv``, which holds
+ES6's, and passed; setup +0.0825 ns, hold +0.0365 ns and power 186.23 mW equal
+ES6's. The lock check does not apply in a clone without the locked limits beside
+it; it passed in the checkout.
+
+The project's checks on the same build all passed: flat timing (``func`` setup
++0.224 ns at ss, hold +0.041 ns at ff, ``shift`` hold +0.037 ns), the clock
+tree (skew 0.647, 0.360 and 0.220 ns at ss, tt and ff), SRAM paths at ss and
+ff, the floorplan check, the scan check (16 chains of 1,443 or 1,444 flops) and
+the shift simulation through every chain, ``xcheck``, the BIST run and the
+BIST fault test (stuck cells found as flags 7 and 0).
+
+Release 1.1's layouts in the same build are R2's: its top and lane GDS have the
+SHA-256 prefixes 63e7abb69de4 and b93a00e3e426. The ECO'd top's GDS is
+05cdd1063776.
+
+Hand-off
+--------
+
+``make handoff`` on the same build wrote 83 files and read back 62 views with no
+problem (``handoff: 83 files at 7178d355b806 (clean), 0 problems``), with the
+ECO'd top's views from its sign-off run and the lane's of release 1.1.
+``make handoff-selftest`` failed the read-back of a constraint file that sources
+another, as it must.
+
+CI
+--
+
+``.ci/run`` on a clean clone of the same commit, with an empty ``HOME``, passed
+35 of 35 checks in about 20 minutes of check time; the ECO's checks in it (the
+patched sources, their model tests, the ECO configuration's lock, design,
+bench, coverage and mutants, and the patched synthesis with its equivalence)
+took about 8 minutes.
+
 Release 1.1
 ===========
 

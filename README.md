@@ -65,14 +65,19 @@ on it.
 | Static IR drop | 1% in a lane, 2% at the top | top 0.63%, lane 0.018% | ES6, L9 | top 0.63%, lane 0.018% | TS9, L8 | top 0.90% | TS2 |
 | Scan | chains within 10%, through all lanes | 16 chains of 1,443 or 1,444 flops (0.07% apart), each through all four lanes; shift simulation passes on every chain | `make scan-shift-eco` on E17 | 1,434 or 1,435 | T20 | 1,433 or 1,434 | TS2 |
 | Coverage, mutants | 90%; 85% and 70% caught | top lines 99.3%, branches 99.1%, mutants 28 of 30 and 19 of 20; lane 28 of 30 and 19 of 20 (mutant 29 now caught) | ES6, L9 | top 28 of 30, 19 of 20; lane 27 of 30, 19 of 20 | TS9, L8 | 28 of 30 | B3 |
-| Sign-off | SIGNOFF PASS at every level | lane PASS; ECO'd top FAIL on gatesim (one bench run from some starts) with nets rerouted open, every other check passes | L9, ES6, ES7 | PASS at both levels from a clean clone | R2 | PASS | R1 |
+| Sign-off | SIGNOFF PASS at every level | lane PASS; ECO'd top FAIL on gatesim (one bench run from some starts) with nets rerouted open, every other check passes | L9, ES6, ES7, R3 | PASS at both levels from a clean clone | R2 | PASS | R1 |
 
 The runs are in `runs/runs.rst`, each with a short record beside it; release
 1.2's ECO is in `runs/eco.rst`, release 1.1's work in `runs/recovery.rst`.
 
 ## Release
 
-Release 1.2 is tag `v1.2` (see `runs/release.rst` for its release run).
+Release 1.2 is commit 7178d35 (tag `v1.2` on the commit that adds its record).
+One `make signoff` from a clean clone of it, with an empty build folder, gave
+SIGNOFF PASS for the lane and SIGNOFF FAIL for the ECO'd top (gatesim, with the
+goal on nets rerouted open), with every other check and every project check
+passing and the figures of ES6 (run R3, `runs/release.rst`); `make handoff` on
+the same build read back every view. Release 1.2 is therefore not signed off.
 Release 1.1 is commit 970f46a (tag `v1.1` on the commit that adds its record),
 and release 1.0 is commit 07e3ed9 (tag `v1.0`). Each builds from its own commit
 with `make signoff`; from release 1.2 on, `make signoff-1.1` signs off release
