@@ -1,6 +1,6 @@
 diff -ruN a/tb/lpa_tb.sv b/tb/lpa_tb.sv
 --- a/tb/lpa_tb.sv	2026-12-24 08:21:29.137428271 +0000
-+++ b/tb/lpa_tb.sv	2026-12-24 08:25:06.205783989 +0000
++++ b/tb/lpa_tb.sv	2026-12-24 09:09:35.956483894 +0000
 @@ -6,9 +6,9 @@
  
    // Case streams
@@ -236,13 +236,15 @@ diff -ruN a/tb/lpa_tb.sv b/tb/lpa_tb.sv
        frag_tiles_done++;
        frag_cycles_total += cycle - frag_window_start + 1;
        frag_fragments_total += frag_window_fragments;
-@@ -796,7 +976,13 @@
+@@ -796,7 +976,15 @@
        drops_due = 0;
        tiles_opened = 0;
        tiles_closed = 0;
 +      tiles_offered = 0;
      end else begin
-+      if (rst_n && pix_valid === 1'b1 && pix_seen == QUADS * tiles_offered) begin
++      // Before the first reset the block's outputs mean nothing; a start state with pix_valid high would count
++      // a tile here that the reset does not take back
++      if (rst_n && main_reset_falls > 0 && pix_valid === 1'b1 && pix_seen == QUADS * tiles_offered) begin
 +        tiles_offered++;
 +        copies_done++;
 +        copy_offered_time[copies_done % COPIES_MAX] = $realtime;
@@ -250,7 +252,7 @@ diff -ruN a/tb/lpa_tb.sv b/tb/lpa_tb.sv
        if (checks_enabled && pix_valid && pix_ready) begin
          pixel_taken();
        end
-@@ -835,6 +1021,129 @@
+@@ -835,6 +1023,129 @@
      end
    end
  
@@ -380,7 +382,7 @@ diff -ruN a/tb/lpa_tb.sv b/tb/lpa_tb.sv
    // Ports while rst_n is low
    always @(posedge clk) begin
      if (!rst_n) begin
-@@ -985,7 +1294,7 @@
+@@ -985,7 +1296,7 @@
    task automatic wait_traffic_done(input int limit, input string what);
      longint start;
      start = cycle;
@@ -389,7 +391,7 @@ diff -ruN a/tb/lpa_tb.sv b/tb/lpa_tb.sv
        @(posedge clk);
        if (cycle - start > limit) begin
          error($sformatf("%s: traffic stalled, %0d of %0d surface beats, %0d of %0d fragment beats, %0d of %0d pixel beats, %0d of %0d drop checks",
-@@ -1254,6 +1563,7 @@
+@@ -1254,6 +1565,7 @@
  
      // During FRAGMENT, by register
      frag_pause_at = frag_tile_start[3];
@@ -397,7 +399,7 @@ diff -ruN a/tb/lpa_tb.sv b/tb/lpa_tb.sv
      start_traffic();
      wait (frag_sent >= frag_tile_start[0] + 200);
      bist_register_start();
-@@ -1262,7 +1572,12 @@
+@@ -1262,7 +1574,12 @@
      if (status[2:0] !== 3'(PHASE_FRAGMENT) || status[STATUS_IDLE] !== 1'b0 || status[STATUS_BIST_PENDING] !== 1'b1) begin
        error($sformatf("bist in FRAGMENT: STATUS 0x%08x", status));
      end
@@ -410,7 +412,7 @@ diff -ruN a/tb/lpa_tb.sv b/tb/lpa_tb.sv
      check_bist_result('0, "bist in FRAGMENT");
  
      // During a drain, by the pin
-@@ -1464,6 +1779,7 @@
+@@ -1464,6 +1781,7 @@
        pix_alt[quad] = new_quad;
        pix_beats[QUADS + quad] = {quad == QUADS - 1, new_quad};
      end
@@ -418,7 +420,7 @@ diff -ruN a/tb/lpa_tb.sv b/tb/lpa_tb.sv
    endtask
  
    // A tile for DROP_CLEAR against drops. Two strong lights fill 32 pixels of each lane, and then every beat
-@@ -1554,6 +1870,7 @@
+@@ -1554,6 +1872,7 @@
        end
        pix_beats[quad] = {quad == QUADS - 1, quad_value};
      end
@@ -426,7 +428,7 @@ diff -ruN a/tb/lpa_tb.sv b/tb/lpa_tb.sv
    endtask
  
    // DROP_CLEAR is performed within the stretch, so a drop falls in its cycle. Every lane must then count
-@@ -1589,6 +1906,9 @@
+@@ -1589,6 +1908,9 @@
      end
      $display("DROP_CLEAR against drops: counted from beat %0d of %0d, DROPS0..3 %0d %0d %0d %0d", first_counted,
               CLEAR_STRETCH, count[0], count[1], count[2], count[3]);
@@ -436,7 +438,7 @@ diff -ruN a/tb/lpa_tb.sv b/tb/lpa_tb.sv
    endtask
  
    task automatic test_palette_switch();
-@@ -1679,7 +1999,7 @@
+@@ -1679,7 +2001,7 @@
      logic [31:0] value;
      int response;
      logic [11:0] unmapped [9];
@@ -445,7 +447,7 @@ diff -ruN a/tb/lpa_tb.sv b/tb/lpa_tb.sv
  
      load_case("merge");
      power_on_reset(0);
-@@ -1695,6 +2015,7 @@
+@@ -1695,6 +2017,7 @@
      for (int lane = 0; lane < LANES; lane++) begin
        expect_register(REG_DROPS + 12'(4 * lane), '0, "DROPS after reset");
      end
@@ -453,7 +455,7 @@ diff -ruN a/tb/lpa_tb.sv b/tb/lpa_tb.sv
      check_palette_model("palette after reset");
  
      // Palette write and read back
-@@ -1748,10 +2069,14 @@
+@@ -1748,10 +2071,14 @@
      reg_write(REG_STATUS, 32'hffff_ffff);
      reg_write(REG_BIST_RESULT, 32'hffff_ffff);
      reg_write(REG_DROPS, 32'hffff_ffff);
@@ -468,7 +470,7 @@ diff -ruN a/tb/lpa_tb.sv b/tb/lpa_tb.sv
      check_palette_model("palette after writes elsewhere");
  
      // ahb_addr[1:0] is ignored
-@@ -1779,6 +2104,7 @@
+@@ -1779,6 +2106,7 @@
      pipelined_after_error();
  
      // Traffic, with the case's drop counts, then DROP_CLEAR
@@ -476,7 +478,7 @@ diff -ruN a/tb/lpa_tb.sv b/tb/lpa_tb.sv
      start_traffic();
      wait_traffic_done(20000, "ahb traffic");
      read_status(status);
-@@ -1790,6 +2116,17 @@
+@@ -1790,6 +2118,17 @@
        expect_register(REG_DROPS + 12'(4 * lane), '0, "DROPS after DROP_CLEAR");
      end
      expect_no_bist("DROP_CLEAR");
@@ -494,7 +496,7 @@ diff -ruN a/tb/lpa_tb.sv b/tb/lpa_tb.sv
  
      // Drop counts again, then both CTRL bits at once
      replay("merge", 20000);
-@@ -1805,6 +2142,7 @@
+@@ -1805,6 +2144,7 @@
      wait_bist_done(MBIST_LIMIT + 100, "ahb bist");
      check_bist_result('0, "ahb bist");
      wait_phase(PHASE_SURFACE, 2 * INIT_CYCLES, "after BIST");
@@ -502,7 +504,7 @@ diff -ruN a/tb/lpa_tb.sv b/tb/lpa_tb.sv
  
      test_palette_switch();
      test_clear_against_drops();
-@@ -2012,13 +2350,19 @@
+@@ -2012,13 +2352,19 @@
      what = (kind == RESET_MAIN) ? "rst_n" : (kind == RESET_BUS) ? "hresetn" : "both resets";
      load_case("tileend");
      power_on_reset(kind == RESET_BOTH);
@@ -523,7 +525,7 @@ diff -ruN a/tb/lpa_tb.sv b/tb/lpa_tb.sv
      if (kind == RESET_BUS) begin
        wait (pix_seen >= QUADS + 30);
        fork
-@@ -2034,17 +2378,21 @@
+@@ -2034,17 +2380,21 @@
      end
      wait_traffic_done(30000, what);
  
@@ -546,7 +548,7 @@ diff -ruN a/tb/lpa_tb.sv b/tb/lpa_tb.sv
  
      // Traffic again after the last reset
      if (kind != RESET_BUS) begin
-@@ -2057,7 +2405,473 @@
+@@ -2057,7 +2407,473 @@
      wait_traffic_done(30000, {what, " final traffic"});
      if (kind == RESET_MAIN) begin
        test_mode_reset();
@@ -1020,7 +1022,7 @@ diff -ruN a/tb/lpa_tb.sv b/tb/lpa_tb.sv
    endtask
  
    // Too many errors to be worth reading on
-@@ -2102,6 +2916,8 @@
+@@ -2102,6 +2918,8 @@
        "bist":       watchdog_cycles = 120000;
        "bist_fault": watchdog_cycles = 30000;
        "ahb":        watchdog_cycles = 80000;
@@ -1029,7 +1031,7 @@ diff -ruN a/tb/lpa_tb.sv b/tb/lpa_tb.sv
        default:      watchdog_cycles = 150000;
      endcase
      void'($value$plusargs("watchdog=%d", watchdog_cycles));
-@@ -2120,6 +2936,8 @@
+@@ -2120,6 +2938,8 @@
        "reset_main": test_reset(RESET_MAIN);
        "reset_bus":  test_reset(RESET_BUS);
        "reset_both": test_reset(RESET_BOTH);
