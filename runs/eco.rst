@@ -241,8 +241,11 @@ never put it among the reads (0 of 64 tiles), and the short-after-long case
 never before them. The same runs on the RTL, with the simulator's random start
 2 and the same seeds, put it among the reads in 64 of 64 tiles. Every read in
 those gate-level runs still matched a copy of the model, so no wrong value was
-read, but why the copy moves against the reads in the netlists was not found.
-This failing check stays listed. The project's checks on ES6 pass: flat timing at
+read. The RTL from the simulator's all-ones start failed the same way, which
+put the cause in the testbench: from a start with ``pix_valid`` high, its pixel
+sink counted a tile before the first reset, which the reset did not take back,
+so it counted every later copy one tile late. It now counts only after the first
+reset, and a gate-level run with the bench (ES8) passes all 24 items. The project's checks on ES6 pass: flat timing at
 ss and ff in every mode, the clock tree at ss, tt and ff and in shift, the SRAM
 paths at ss and ff, the floorplan check, the scan check and the shift
 simulation through all 16 chains.

@@ -5,10 +5,48 @@ Releases
 Release 1.2
 ===========
 
-Release 1.2 is commit 7178d35, release 1.1 with the tile drop registers added
+Release 1.2 is commit 0e614dd, release 1.1 with the tile drop registers added
 to its routed top by an ECO, and the views that ``make signoff`` and
-``make handoff`` build from it (run R3). It is not signed off: the ECO'd top's
-sign-off fails on gate-level simulation, and its goal on nets rerouted is open.
+``make handoff`` build from it (run R4). It is not signed off: the ECO'd top's
+goal on nets rerouted is open (1,722 against 660), and every other check passes.
+
+Run R4
+------
+
+One ``make signoff`` ran from a clean clone of 0e614dd with an empty build
+folder (09:11 to 09:49, beside a CI run), without the release bars, which fail
+on any open item by design. It built release 1.1's levels, the patched sources
+and their synthesis, ran the ECO stage, signed off the lane and the ECO'd top,
+and ran the project's checks on the ECO'd top. ``make handoff`` and
+``make handoff-selftest`` followed on the same build.
+
+::
+
+    SIGNOFF PASS lpa_lane: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    PASS  gatesim      24 of 24 items passed
+    OPEN  goals        8 of 9 items passed
+            fail nets_rerouted: 1722 (at most 660) [open: ...]
+    PASS  record       19 of 19 items passed
+    SIGNOFF OPEN lpa_top_eco (not signed off): 30 passed; open: goals; not applicable: lock, rebuilt, faults
+
+The figures equal R3's and ES6's (setup +0.0825 ns, hold +0.0365 ns, power
+186.23 mW; 593 cells added, none removed, moved or resized; 1,722 nets
+rerouted), and the layouts are R3's (GDS SHA-256 prefixes: ECO'd top
+05cdd1063776, release 1.1's top 63e7abb69de4 and lane b93a00e3e426, the last two
+as in R2). The project's checks passed as in R3: flat timing, the clock tree
+(skew 0.647, 0.360 and 0.220 ns), SRAM paths, floorplan, the scan check (1,443
+to 1,444 flops) and the shift simulation, ``xcheck``, the BIST run and its fault
+test. ``make handoff`` wrote 83 files and read back 62 views with no problem
+(``handoff: 83 files at 0e614dd5a300 (clean), 0 problems``), and the self-test
+failed the sourcing file as it must. ``.ci/run`` on the same commit, with an
+empty ``HOME``, passed 35 of 35 checks (about 23 minutes of check time).
+
+Run R3
+------
+
+R3 was the same release run on commit 7178d35. It failed gate-level simulation
+of the ``tile_drops`` run, which the testbench fix of 0e614dd cleared (the ECO's
+run record gives the cause).
 
 One ``make signoff`` ran from a clean clone of that commit with an empty build
 folder (08:29 to 08:57), without the release bars, which fail on any open item
@@ -19,8 +57,8 @@ build ran the rest of the target's steps: the project's checks on the ECO'd
 top, the floorplan and scan checks, the shift simulation, the four-state reset
 check, and the BIST run and its fault test on the patched RTL.
 
-Sign-off
---------
+R3 sign-off
+-----------
 
 ::
 
@@ -53,8 +91,8 @@ Release 1.1's layouts in the same build are R2's: its top and lane GDS have the
 SHA-256 prefixes 63e7abb69de4 and b93a00e3e426. The ECO'd top's GDS is
 05cdd1063776.
 
-Hand-off
---------
+R3 hand-off
+-----------
 
 ``make handoff`` on the same build wrote 83 files and read back 62 views with no
 problem (``handoff: 83 files at 7178d355b806 (clean), 0 problems``), with the
@@ -62,8 +100,8 @@ ECO'd top's views from its sign-off run and the lane's of release 1.1.
 ``make handoff-selftest`` failed the read-back of a constraint file that sources
 another, as it must.
 
-CI
---
+R3 CI
+-----
 
 ``.ci/run`` on a clean clone of the same commit, with an empty ``HOME``, passed
 35 of 35 checks in about 20 minutes of check time; the ECO's checks in it (the

@@ -68,6 +68,7 @@ ES5    top    ebfc993+    sign-off FAIL   +0.083   0.00      +0.037  0         0
 E17    top    81d84b0     tiles           +0.08    0.00      +0.04   0         0                 eco
 ES6    top    81d84b0     sign-off FAIL   +0.083   0.00      +0.037  0         0      282,018    eco
 R3     both   7178d35     sign-off FAIL   +0.083   0.00      +0.037  0         0      282,018    release
+R4     both   0e614dd     sign-off OPEN   +0.083   0.00      +0.037  0         0      282,018    release
 =====  =====  ==========  ==============  =======  ========  ======  ========  =====  =========  ===============
 
 T10 and TS0 used the working tree's flow of 05:04 on a netlist that a clean build does not give, and
@@ -86,7 +87,7 @@ antenna check on one net and its record); K1 and X1 were partial sign-off runs (
 copies of R1's layout with one change each. T15 to T22 give the flow's own
 figures at its last stage, with the same extraction as sign-off.
 
-L9, ES2 to ES6 and R3 (the release run of 1.2) give sign-off's slacks and cell area; L9 is release 1.1's lane with the merge run in its bench, and ES2 to ES6 are sign-off runs of the ECO'd top of release 1.2 (ES2 failed the clock slew of the new flops, ES5 one new net's slew and load, ES5 and ES6 gate-level runs of the patched testbench, and ES5 and ES6 have the goal on nets rerouted open). E1 to E17 are runs of the ECO stage, with the flow's own figures at its end; E1 stopped in detailed routing, E15 found no pin access, and the runs between those shown are in the ECO's record. ``+`` after a commit marks a working tree with the stage's later changes.
+L9, ES2 to ES6, R3 and R4 (the release runs of 1.2) give sign-off's slacks and cell area; L9 is release 1.1's lane with the merge run in its bench, and ES2 to ES6 are sign-off runs of the ECO'd top of release 1.2 (ES2 failed the clock slew of the new flops, ES5 one new net's slew and load, ES5 and ES6 gate-level runs of the patched testbench, and ES5 and ES6 have the goal on nets rerouted open). E1 to E17 are runs of the ECO stage, with the flow's own figures at its end; E1 stopped in detailed routing, E15 found no pin access, and the runs between those shown are in the ECO's record. ``+`` after a commit marks a working tree with the stage's later changes.
 
 L5, L6, TS2, R1 and R2 give sign-off's slacks (R1's and R2's the top's, from the release runs of 1.0 and 1.1) and cell area, T12 to T14 the flow's own
 figures at its last stage with its extraction. The lane of L6 was rebuilt byte

@@ -15,19 +15,18 @@ The routed top of release 1.2 is in `runs/pictures/lpa_top_route.png`, the new
 cells of its ECO in `runs/pictures/lpa_top_eco_window.png`, and the routed lane
 in `runs/pictures/lpa_lane_route.png`.
 
-**Status: release 1.2 made, not signed off (two items open).** Release 1.2 adds
+**Status: release 1.2 made, not signed off (one target open).** Release 1.2 adds
 four read-only registers, TILE_DROPS0..3, which give each lane's drops in the
 last tile whose drain has started with that tile's number (interface
 specification, section Tile drop counts). They were added as a functional ECO
 on release 1.1's routed top: the RTL, testbench and model changes are patches in
 `eco/`, and the stage `flow/eco/tiles.tcl` adds the new cells to release 1.1's
 final database without moving, resizing or removing any of its cells. The lane
-passes, and every check of the ECO'd top passes but two. The ECO's own target
+passes, and every check of the ECO'd top passes but one. The ECO's own target
 on nets rerouted is missed: 1,722 against 660, because the router moves the
-wires of about 1,060 unchanged nets to make way for the new ones; it stands in
-`signoff/pending`. Gate-level simulation fails one testbench run from some
-random starts, for a cause not yet found. The ECO'd top is therefore not signed
-off (`runs/eco.rst`). Release 1.1 (SIGNOFF PASS at both levels, run R2) still builds
+wires of about 1,060 unchanged nets to make way for the new ones. It stands in
+`signoff/pending`, so the ECO'd top's verdict is SIGNOFF OPEN, not PASS
+(`runs/eco.rst`). Release 1.1 (SIGNOFF PASS at both levels, run R2) still builds
 from its commit.
 
 The RTL was frozen at commit 89f9a48. Three changes followed, each for the reason
@@ -65,19 +64,19 @@ on it.
 | Static IR drop | 1% in a lane, 2% at the top | top 0.63%, lane 0.018% | ES6, L9 | top 0.63%, lane 0.018% | TS9, L8 | top 0.90% | TS2 |
 | Scan | chains within 10%, through all lanes | 16 chains of 1,443 or 1,444 flops (0.07% apart), each through all four lanes; shift simulation passes on every chain | `make scan-shift-eco` on E17 | 1,434 or 1,435 | T20 | 1,433 or 1,434 | TS2 |
 | Coverage, mutants | 90%; 85% and 70% caught | top lines 99.3%, branches 99.1%, mutants 28 of 30 and 19 of 20; lane 28 of 30 and 19 of 20 (mutant 29 now caught) | ES6, L9 | top 28 of 30, 19 of 20; lane 27 of 30, 19 of 20 | TS9, L8 | 28 of 30 | B3 |
-| Sign-off | SIGNOFF PASS at every level | lane PASS; ECO'd top FAIL on gatesim (one bench run from some starts) with nets rerouted open, every other check passes | L9, ES6, ES7, R3 | PASS at both levels from a clean clone | R2 | PASS | R1 |
+| Sign-off | SIGNOFF PASS at every level | lane PASS; ECO'd top OPEN on nets rerouted, every other check passes | L9, R4 | PASS at both levels from a clean clone | R2 | PASS | R1 |
 
 The runs are in `runs/runs.rst`, each with a short record beside it; release
 1.2's ECO is in `runs/eco.rst`, release 1.1's work in `runs/recovery.rst`.
 
 ## Release
 
-Release 1.2 is commit 7178d35 (tag `v1.2` on the commit that adds its record).
+Release 1.2 is commit 0e614dd (tag `v1.2` on the commit that adds its record).
 One `make signoff` from a clean clone of it, with an empty build folder, gave
-SIGNOFF PASS for the lane and SIGNOFF FAIL for the ECO'd top (gatesim, with the
-goal on nets rerouted open), with every other check and every project check
-passing and the figures of ES6 (run R3, `runs/release.rst`); `make handoff` on
-the same build read back every view. Release 1.2 is therefore not signed off.
+SIGNOFF PASS for the lane and SIGNOFF OPEN for the ECO'd top, whose only open
+item is the goal on nets rerouted; every other check and every project check
+passed (run R4, `runs/release.rst`), and `make handoff` on the same build read
+back every view. Release 1.2 is therefore not signed off.
 Release 1.1 is commit 970f46a (tag `v1.1` on the commit that adds its record),
 and release 1.0 is commit 07e3ed9 (tag `v1.0`). Each builds from its own commit
 with `make signoff`; from release 1.2 on, `make signoff-1.1` signs off release
@@ -99,11 +98,6 @@ stage: with it CI would take about 35 minutes against its 30.
 
 Open and weak items:
 
-- Gate-level simulation of the ECO'd top fails on the ``tile_drops`` run from
-  some random starts (ES7): the bench's sweeps never put the copy among the
-  back-to-back reads in the netlists, while the RTL does in 64 of 64 tiles
-  from the same starts. Every value read still matches the model; the cause
-  was not found (`runs/eco.rst`).
 - ECO target missed: 1,722 nets rerouted against 660 (ES6). The detailed router
   moves the wires of about 1,060 unchanged nets of release 1.1 to make way, even
   with them dont_touch; fixed wires shut 114 new pins in, and naming them as the
