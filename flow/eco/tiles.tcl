@@ -3,6 +3,8 @@ source flow/lpa_top/setup.tcl
 source flow/lpa_top/clock_targets.tcl
 source flow/common/scan.tcl
 source flow/common/antenna.tcl
+source flow/eco/wiring.tcl
+source flow/eco/pin_access.tcl
 
 set build_dir build/lpa_top_eco/pnr
 file mkdir $build_dir/reports
@@ -71,6 +73,59 @@ foreach net [$block getNets] {
     set start_pins([$net getName]) [net_pins $net]
   }
 }
+
+# Held nets: those of release 1.1 whose pins the stage has not changed, less those released to the router
+proc held_names {} {
+  set held {}
+  set changed 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![info exists ::start_pins($name)] || $name in $::released} {
+      continue
+    }
+    if {[net_pins $net] eq $::start_pins($name)} {
+      lappend held $name
+    } else {
+      incr changed
+    }
+  }
+  return [list $held $changed]
+}
+
+proc hold_unchanged_nets {} {
+  lassign [held_names] held changed
+  set_dont_touch [get_nets $held]
+  puts "eco: $changed nets of release 1.1 changed, [llength $held] held as they were, [llength $::released] released"
+}
+
+# New cells whose pins the held wires shut in move to open sites nearby (flow/eco/pin_access.tcl). The held nets
+# that shut in a cell with no such site are released to the router and counted.
+proc open_new_cells {stage} {
+  set block [ord::get_db_block]
+  set cells {}
+  set start_names {}
+  foreach inst [$block getInsts] {
+    if {[info exists ::start_place([$inst getName])]} {
+      lappend start_names [$inst getName]
+    } elseif {![string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]]} {
+      lappend cells $inst
+    }
+  }
+  lassign [access_open_cells $cells [lindex [held_names] 0] $start_names] shut pins moved farthest release stuck
+  check_placement
+  lappend ::released {*}$release
+  set ::released [lsort -unique $::released]
+  puts [format "access: %d new cells with %d pins shut in by held wires, %d moved up to %.2f um, %d held nets released" \
+    $shut $pins $moved [expr {$farthest / 1000.0}] [llength $release]]
+  set stream [open $::build_dir/reports/tiles_access.rpt a]
+  puts $stream [format "%-24s %5d cells shut in, %5d pins, %5d moved, farthest %.2f um, released: %s" \
+    $stage $shut $pins $moved [expr {$farthest / 1000.0}] [join $release { }]]
+  foreach cell $stuck {
+    puts $stream "  not moved: [join $cell { }]"
+  }
+  close $stream
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -386,6 +441,9 @@ foreach inst $start_cells {
 set_placement_padding -masters $npc_masters -left 1 -right 1
 detailed_placement
 check_placement
+set released {}
+file delete $build_dir/reports/tiles_access.rpt
+open_new_cells placement
 
 # Chains
 # Each chain takes nine of the new flops, in one run after the clk flop of that chain nearest to them. The
@@ -544,31 +602,241 @@ if {[llength [scan_check_clock_gates scan_en]] > 0} {
 }
 
 # Routing of the changed nets
-# Only nets whose pins changed have lost their wires. Every other net of release 1.1 is dont_touch from here on,
-# so that repair leaves it alone and the routers keep its wires where they can. The detailed router still moves
-# the wires of about a thousand of them to make way (run E14). Fixed wires would hold them, but shut 114 new
-# pins in (E15), and naming them as the nets that give way last changed nothing (E16).
-proc hold_unchanged_nets {} {
-  set held {}
-  set changed 0
-  foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {![info exists ::start_pins($name)]} {
+# Only nets whose pins changed have lost their wires. Every other net of release 1.1 is held: dont_touch, so that
+# repair leaves it alone, and a special net with fixed shapes in each detailed route, so that the router cannot
+# move it (flow/eco/held_route.tcl). Left to the router as plain nets, about a thousand of them moved to make
+# way (run E14), and dont_touch, fixed wires or first_nets did not hold them (E14 to E16).
+#
+# One detailed route of the changed nets in a session of its own, whose wiring is spliced into the patched DEF.
+# The database then takes the spliced nets' wiring, and must write exactly the spliced DEF.
+#
+# Where that route leaves violations, they lie in knots of routed nets with more nets than tracks around new
+# cells packed among held wires (E18). The new cells under a knot move to the nearest open site clear of it; a
+# knot with no new cell under it has the held nets beside it on its layers released to the router, and counted.
+# The route is then run again from the patched DEF, up to four times in all.
+set knot_margin 2000
+set knot_clearance 3000
+
+# Violations of the held route's report, joined where they lie within the margin of one another, as boxes in
+# database units with the routing layers of their violations (those on either side of a cut layer)
+proc held_knots {report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set tech [ord::get_db_tech]
+  set boxes {}
+  foreach {- x0 y0 x1 y1 name} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "eco: the held route's report $report names a layer $name that the technology has not"
+    }
+    if {[$layer getType] eq "CUT"} {
+      set layers [list [[$layer getLowerLayer] getName] [[$layer getUpperLayer] getName]]
+    } else {
+      set layers [list $name]
+    }
+    lappend boxes [list [expr {round($x0 * 1000)}] [expr {round($y0 * 1000)}] [expr {round($x1 * 1000)}] \
+      [expr {round($y1 * 1000)}] $layers]
+  }
+  if {[llength $boxes] != [regexp -all -line {^violation type:} $text]} {
+    error "eco: the held route's report $report has violations without a box"
+  }
+  set knots {}
+  foreach box $boxes {
+    set rest {}
+    lassign $box x0 y0 x1 y1 layers
+    foreach knot $knots {
+      lassign $knot a0 b0 a1 b1 other
+      if {$a0 <= $x1 + $::knot_margin && $a1 >= $x0 - $::knot_margin && $b0 <= $y1 + $::knot_margin && $b1 >= $y0 - $::knot_margin} {
+        set x0 [expr {min($x0, $a0)}]
+        set y0 [expr {min($y0, $b0)}]
+        set x1 [expr {max($x1, $a1)}]
+        set y1 [expr {max($y1, $b1)}]
+        set layers [lsort -unique [concat $layers $other]]
+      } else {
+        lappend rest $knot
+      }
+    }
+    set knots [linsert $rest end [list $x0 $y0 $x1 $y1 $layers]]
+  }
+  return $knots
+}
+
+proc grown {box by} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 - $by}] [expr {$y0 - $by}] [expr {$x1 + $by}] [expr {$y1 + $by}]]
+}
+
+proc boxes_meet {a b} {
+  lassign $a a0 b0 a1 b1
+  lassign $b x0 y0 x1 y1
+  return [expr {$a0 < $x1 && $a1 > $x0 && $b0 < $y1 && $b1 > $y0}]
+}
+
+# Held nets with wire on one of the knot's layers within one pitch of it: the wires that take the tracks the
+# knot's nets lack
+proc held_nets_in {held knot} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  lassign $knot x0 y0 x1 y1 layers
+  set pitch 0
+  foreach name $layers {
+    set pitch [expr {max($pitch, [[$tech findLayer $name] getPitch])}]
+  }
+  set box [grown [list $x0 $y0 $x1 $y1] $pitch]
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  set found {}
+  foreach name $held {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
       continue
     }
-    if {[net_pins $net] eq $::start_pins($name)} {
-      lappend held $name
-    } else {
-      incr changed
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set on [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set on [list [[$shape getTechLayer] getName]]
+      }
+      set meets 0
+      foreach layer $on {
+        if {$layer in $layers} {
+          set meets 1
+        }
+      }
+      if {!$meets} {
+        continue
+      }
+      set r [$shape getBox]
+      if {[boxes_meet [list [$r xMin] [$r yMin] [$r xMax] [$r yMax]] $box]} {
+        lappend found $name
+        break
+      }
     }
   }
-  set_dont_touch [get_nets $held]
-  puts "eco: $changed nets of release 1.1 changed, [llength $held] held as they were"
+  return $found
+}
+
+proc clear_knots {pass try} {
+  set block [ord::get_db_block]
+  set knots [held_knots $::build_dir/reports/tiles_drc.rpt]
+  lassign [held_names] held
+  set start_names {}
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {[info exists ::start_place([$inst getName])]} {
+      lappend start_names [$inst getName]
+    } elseif {![string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]]} {
+      lappend new_cells $inst
+    }
+  }
+  set stream [open $::build_dir/reports/tiles_access.rpt a]
+  global_route -start_incremental
+  foreach knot $knots {
+    set under {}
+    foreach inst $new_cells {
+      set r [$inst getBBox]
+      if {[boxes_meet [list [$r xMin] [$r yMin] [$r xMax] [$r yMax]] [grown [lrange $knot 0 3] $::knot_margin]]} {
+        lappend under $inst
+      }
+    }
+    set where [format "(%.2f %.2f) - (%.2f %.2f) on %s" {*}[lmap v [lrange $knot 0 3] {expr {$v / 1000.0}}] \
+      [join [lindex $knot 4] /]]
+    set release {}
+    if {$under ne {}} {
+      lassign [access_move_off $under $held $start_names [grown [lrange $knot 0 3] $::knot_clearance]] moved stuck
+      foreach item $moved {
+        puts $stream [format "%-24s knot at %s: %s moved %.2f um" "$pass try $try" $where [lindex $item 0] \
+          [expr {[lindex $item 1] / 1000.0}]]
+      }
+      if {$stuck ne {}} {
+        set release [held_nets_in $held $knot]
+        puts $stream [format "%-24s knot at %s: no open site for %s" "$pass try $try" $where [join $stuck { }]]
+      }
+    } else {
+      set release [held_nets_in $held $knot]
+    }
+    if {$release ne {}} {
+      puts $stream [format "%-24s knot at %s: released %s" "$pass try $try" $where [join $release { }]]
+      foreach name $release {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+      }
+      lappend ::released {*}$release
+    }
+  }
+  close $stream
+  set ::released [lsort -unique $::released]
+  global_route -end_incremental
+  check_placement
+  puts "eco: $pass try $try: [llength $knots] knots cleared, [llength $::released] held nets released in all"
+}
+
+proc route_changed_nets {pass} {
+  set dir $::build_dir/held
+  file mkdir $dir
+  set block [ord::get_db_block]
+  for {set try 1} {1} {incr try} {
+    lassign [held_names] held
+    array unset is_held
+    foreach name $held {
+      set is_held($name) 1
+    }
+    set route {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![info exists is_held([$net getName])]} {
+        lappend route [$net getName]
+      }
+    }
+    set trunks {}
+    foreach inst [$block getInsts] {
+      if {[string match clktrunk_* [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [info exists is_held([$net getName])]} {
+            lappend trunks [$net getName]
+          }
+        }
+      }
+    }
+    foreach {file names} [list $dir/$pass.route $route $dir/$pass.trunks [lsort -unique $trunks]] {
+      set stream [open $file w]
+      puts $stream [join $names \n]
+      close $stream
+    }
+    write_def $dir/$pass.patched.def
+    set status [catch {exec env HELD_DEF=$dir/$pass.patched.def HELD_ROUTE=$dir/$pass.route HELD_TRUNKS=$dir/$pass.trunks \
+      HELD_OUT=$dir/$pass.routed.def HELD_DRC=$::build_dir/reports/tiles_drc.rpt HELD_CONGESTION=$dir/$pass.congestion.rpt \
+      {*}$::env(ECO_ROUTE_SESSION) flow/eco/held_route.tcl >& $dir/$pass.$try.log} message]
+    if {!$status} {
+      break
+    }
+    set stream [open $dir/$pass.$try.log]
+    set log [read $stream]
+    close $stream
+    if {![regexp {held route: ([0-9]+) violations left} $log - left] || $try == 4} {
+      error "eco: the held route $pass failed at try $try, see $dir/$pass.$try.log"
+    }
+    puts "eco: the held route $pass left $left violations at try $try"
+    clear_knots $pass $try
+  }
+  exec python3 flow/eco/splice.py $dir/$pass.patched.def $dir/$pass.routed.def $dir/$pass.route $dir/$pass.spliced.def >@ stdout
+  adopt_wiring $dir/$pass.spliced.def $route
+  write_def $dir/$pass.adopted.def
+  if {[exec sha256sum $dir/$pass.spliced.def | cut -c1-64] ne [exec sha256sum $dir/$pass.adopted.def | cut -c1-64]} {
+    error "eco: the database after $pass differs from its spliced DEF"
+  }
+  file delete $dir/$pass.adopted.def
+  puts "eco: $pass routed [llength $route] nets at try $try with [llength $held] held, [llength $::released] released in all"
 }
 
 hold_unchanged_nets
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/tiles_drc.rpt
+route_changed_nets first
 
 # Timing on extracted wires
 proc extract_stage {name} {
@@ -724,10 +992,11 @@ hold_unchanged_nets
 # Hold is repaired to the routed stage's margin at the fast corner, 0.05 ns, and slew, load and setup where the
 # new nets miss. Start cells are dont_touch, so repair adds buffers only, and only the new and buffered cells are
 # legalized.
-proc legalize_new {} {
+proc legalize_new {stage} {
   set_placement_padding -masters $::npc_masters -left 1 -right 1
   detailed_placement
   check_placement
+  open_new_cells $stage
 }
 
 set_dont_touch [get_cells *]
@@ -738,18 +1007,30 @@ repair_timing -setup -setup_margin 0.05 -skip_cell_moves -skip_last_gasp -skip_p
 set hold_options {}
 run_hook eco
 repair_timing -hold -hold_margin 0.05 {*}$hold_options
-legalize_new
+legalize_new repair
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/tiles_drc.rpt
+route_changed_nets repair
 extract_stage tiles_repaired
 
-# Slew and load once more, on the extracted wires of the repaired route
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-legalize_new
-global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/tiles_drc.rpt
-extract_stage tiles_repaired
+# Slew, load and setup once more, on the extracted wires of the repaired route, until setup is met
+# The held wires send some new nets round them, and the cells moved off them lengthen others, so a route can undo
+# the setup that the repair before it reached: the tile number's carry chain went from +0.05 to -0.75 ns at ss
+# between the first repair and the end of the stage (E18). Each round repairs on the wires of the last route, up
+# to three rounds.
+for {set round 0} {1} {incr round} {
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05 -skip_cell_moves -skip_last_gasp -skip_pin_swap
+  legalize_new repair_again_$round
+  global_route -end_incremental
+  route_changed_nets repair_again_$round
+  extract_stage tiles_repaired
+  set setup [sta::worst_slack -max]
+  puts [format "eco: setup %.3f ns at ss after repair round %d" $setup $round]
+  if {$setup >= 0 || $round == 2} {
+    break
+  }
+}
 report_new_branches $build_dir/reports/tiles_branches.rpt
 
 # Antenna diodes
@@ -803,9 +1084,9 @@ for {set round 0} {1} {incr round} {
     }
   }
   repair_design -slew_margin 10 -cap_margin 10
-  legalize_new
+  legalize_new antenna_$round
   global_route -end_incremental
-  detailed_route -output_drc $build_dir/reports/tiles_drc.rpt
+  route_changed_nets antenna_$round
   extract_stage tiles_repaired
   puts "antenna: $diodes diodes and $buffers buffers in all after round $round, on [llength $lines] gates"
 }
