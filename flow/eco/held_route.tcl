@@ -65,9 +65,9 @@ foreach net [$block getNets] {
 puts "held route: [llength $held_nets] nets held as $shapes special shapes, [array size routed] nets to route"
 
 # Keep-out beside the clock trunks
-# One track on either side of each trunk segment on met3 to met5 is blocked, a spacing away from it, except where a held wire already
-# lies there, the trunk's own vias and turns included, since an obstruction over a held wire is a short that no
-# route can mend.
+# One track on either side of each trunk segment on met3 to met5 is blocked, a spacing away from it, except
+# where a held wire already lies there, the trunk's own vias and turns included, since an obstruction over a held
+# wire is a short that no route can mend.
 set trunk_layers {met3 met4 met5}
 set bin 20000
 proc add_held_box {layer box name} {
@@ -108,7 +108,8 @@ proc keep_out_pieces {layer box name segment horizontal} {
       }
       foreach item $::held_boxes($layer,$i,$j) {
         lassign $item a0 b0 a1 b1 owner
-        if {($owner eq $name && [list $a0 $b0 $a1 $b1] eq $segment) || $a0 >= $x1 + $spacing || $a1 <= $x0 - $spacing || $b0 >= $y1 + $spacing || $b1 <= $y0 - $spacing} {
+        if {($owner eq $name && [list $a0 $b0 $a1 $b1] eq $segment) || $a0 >= $x1 + $spacing \
+          || $a1 <= $x0 - $spacing || $b0 >= $y1 + $spacing || $b1 <= $y0 - $spacing} {
           continue
         }
         if {$horizontal} {

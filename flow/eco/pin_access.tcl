@@ -7,7 +7,7 @@
 # A way in is an mcon on the pin under a metal1 landing (L1M1_PR, 0.29 x 0.23 um) on one of the row's six inner
 # metal1 tracks, kept the metal1 spacing (0.14 um) from every held wire and from the metal1 of other cells. The
 # router's access is somewhat freer, so the test finds a few more pins shut in than the router does (126
-# against 114 on release 1.2's first route), and moves a few cells that it need not.
+# against the 114 that the router found under fixed wires in E15), and moves a few cells that it need not.
 
 set access_bin 5000
 set access_spacing 140
@@ -175,7 +175,8 @@ proc access_pin_blockers {iterm} {
   if {$low > $high} {
     return {}
   }
-  set area [list [expr {$low - $reach_x}] [expr {[$pin yMin] - $reach_y}] [expr {$high + $reach_x}] [expr {[$pin yMax] + $reach_y}]]
+  set area [list [expr {$low - $reach_x}] [expr {[$pin yMin] - $reach_y}] [expr {$high + $reach_x}] \
+    [expr {[$pin yMax] + $reach_y}]]
   set held [access_near access_held $area]
   if {$held eq {}} {
     return {}
@@ -262,7 +263,8 @@ proc access_site_free {inst x y} {
   set master [$inst getMaster]
   set pad [access_padding [$master getName]]
   set box [list [expr {$x - $pad}] $y [expr {$x + [$master getWidth] + $pad}] [expr {$y + [$master getHeight]}]]
-  foreach item [access_near access_taken [list [expr {[lindex $box 0] - 460}] [lindex $box 1] [expr {[lindex $box 2] + 460}] [lindex $box 3]]] {
+  set near [list [expr {[lindex $box 0] - 460}] [lindex $box 1] [expr {[lindex $box 2] + 460}] [lindex $box 3]]
+  foreach item [access_near access_taken $near] {
     set name [lindex $item 4]
     if {$name eq [$inst getName]} {
       continue
@@ -270,7 +272,8 @@ proc access_site_free {inst x y} {
     lassign $::access_box($name) a0 b0 a1 b1
     set other [[ord::get_db_block] findInst $name]
     set other_pad [access_padding [[$other getMaster] getName]]
-    if {$a0 - $other_pad < [lindex $box 2] && $a1 + $other_pad > [lindex $box 0] && $b0 < [lindex $box 3] && $b1 > [lindex $box 1]} {
+    if {$a0 - $other_pad < [lindex $box 2] && $a1 + $other_pad > [lindex $box 0] && $b0 < [lindex $box 3] \
+      && $b1 > [lindex $box 1]} {
       return 0
     }
   }
@@ -350,7 +353,8 @@ proc access_open_cells {cells held_names start_names} {
     }
     incr shut
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} && [access_pin_blockers $iterm] ne {}} {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [access_pin_blockers $iterm] ne {}} {
         incr pins
       }
     }
