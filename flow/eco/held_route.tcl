@@ -23,6 +23,14 @@ proc read_names {file} {
   return $names
 }
 
+# Nets routed first, which give way last: those of the routed nets that timing needs short
+set first {}
+foreach name [read_names $::env(HELD_FIRST)] {
+  if {$name ne ""} {
+    lappend first $name
+  }
+}
+
 foreach name [read_names $::env(HELD_ROUTE)] {
   if {[$block findNet $name] eq "NULL"} {
     error "held route: net $name is not in the design"
@@ -62,7 +70,13 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held_nets $net
 }
-puts "held route: [llength $held_nets] nets held as $shapes special shapes, [array size routed] nets to route"
+foreach name $first {
+  if {![info exists routed($name)]} {
+    error "held route: net $name to be routed first is not among the nets to route"
+  }
+}
+puts "held route: [llength $held_nets] nets held as $shapes special shapes, [array size routed] nets to route,\
+  [llength $first] of them first"
 
 # Keep-out beside the clock trunks
 # One track on either side of each trunk segment on met3 to met5 is blocked, a spacing away from it, except
@@ -192,6 +206,10 @@ foreach name [read_names $::env(HELD_TRUNKS)] {
 }
 puts "held route: [llength $keep_out] keep-out boxes beside the clock trunks"
 
+set first_option {}
+if {$first ne {}} {
+  set first_option [list -first_nets $first]
+}
 set cells [llength [$block getInsts]]
 route_reserve
 global_route -congestion_report_file $::env(HELD_CONGESTION) -allow_congestion
@@ -205,10 +223,10 @@ proc violations_left {} {
   close $stream
   return $left
 }
-detailed_route -bridge_antennas -output_drc $::env(HELD_DRC)
+detailed_route -bridge_antennas {*}$first_option -output_drc $::env(HELD_DRC)
 set left [violations_left]
 for {set call 2} {$left > 0 && $call <= 8} {incr call} {
-  detailed_route -bridge_antennas -output_drc $::env(HELD_DRC)
+  detailed_route -bridge_antennas {*}$first_option -output_drc $::env(HELD_DRC)
   set before $left
   set left [violations_left]
   puts "held route: call $call leaves $left violations"

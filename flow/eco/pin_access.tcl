@@ -291,8 +291,8 @@ proc access_rows {} {
 }
 
 # Moves a cell to the nearest free site within the window where it meets no held wire and every pin has a way in,
-# and whose box stays off the box avoid, if one is given. Returns the distance moved, or -1 where no site serves,
-# and the cell stays put.
+# and whose box stays off each box of the list avoid. Returns the distance moved, or -1 where no site serves, and
+# the cell stays put.
 proc access_relocate {inst rows {avoid {}}} {
   set master [$inst getMaster]
   lassign [$inst getLocation] start_x start_y
@@ -307,11 +307,16 @@ proc access_relocate {inst rows {avoid {}}} {
       lassign $segment row_x0 row_x1 orient
       set first [expr {$row_x0 + (max($start_x - $::access_window_x, $row_x0) - $row_x0 + 459) / 460 * 460}]
       for {set x $first} {$x <= min($start_x + $::access_window_x, $row_x1 - [$master getWidth])} {incr x 460} {
-        if {$avoid ne {}} {
-          lassign $avoid a0 b0 a1 b1
+        set clear 1
+        foreach box $avoid {
+          lassign $box a0 b0 a1 b1
           if {$x < $a1 && $x + [$master getWidth] > $a0 && $y < $b1 && $y + [$master getHeight] > $b0} {
-            continue
+            set clear 0
+            break
           }
+        }
+        if {!$clear} {
+          continue
         }
         lappend candidates [list [expr {abs($x - $start_x) + abs($y - $start_y)}] $x $y $orient]
       }
@@ -370,8 +375,8 @@ proc access_open_cells {cells held_names start_names} {
   return [list $shut $pins $moved $farthest [lsort -unique $release] $stuck]
 }
 
-# Moves each given cell off a box where the router left a knot, to the nearest open site clear of it. Returns the
-# cells moved, each with its distance, and those with no such site.
+# Moves each given cell off the boxes where the router left knots, to the nearest open site clear of them all.
+# Returns the cells moved, each with its distance, and those with no such site.
 proc access_move_off {cells held_names start_names avoid} {
   access_held_metal1 $held_names
   access_start_metal1 $start_names

@@ -613,7 +613,8 @@ if {[llength [scan_check_clock_gates scan_en]] > 0} {
 # Where that route leaves violations, they lie in knots of routed nets with more nets than tracks around new
 # cells packed among held wires (E18). The new cells under a knot move to the nearest open site clear of it; a
 # knot with no new cell under it has the held nets beside it on its layers released to the router, and counted.
-# The route is then run again from the patched DEF, up to four times in all.
+# The route is then run again from the patched DEF, up to six times in all. A cell stays off every knot of the
+# pass, not only the last: in E25 a buffer moved between two knots 9.66 um apart until the tries ran out.
 set knot_margin 2000
 set knot_clearance 3000
 
@@ -749,7 +750,8 @@ proc clear_knots {pass try} {
       [join [lindex $knot 4] /]]
     set release {}
     if {$under ne {}} {
-      lassign [access_move_off $under $held $start_names [grown [lrange $knot 0 3] $::knot_clearance]] moved stuck
+      lappend ::pass_knots [grown [lrange $knot 0 3] $::knot_clearance]
+      lassign [access_move_off $under $held $start_names $::pass_knots] moved stuck
       foreach item $moved {
         puts $stream [format "%-24s knot at %s: %s moved %.2f um" "$pass try $try" $where [lindex $item 0] \
           [expr {[lindex $item 1] / 1000.0}]]
@@ -776,10 +778,64 @@ proc clear_knots {pass try} {
   puts "eco: $pass try $try: [llength $knots] knots cleared, [llength $::released] held nets released in all"
 }
 
+# Nets to be routed whose driver has less setup slack than a route was seen to take back from a repair's estimate
+# (0.78 ns on the carry chain into a lane's running count gate, E24), at ss: they are routed first and give way
+# last, so that the held wires send other nets round, not them. Without this, the unit's nets were 1.28 times
+# their pins' half perimeter in all, and 38 of them over twice and 30 um, up to 266 um for 60 um (E24).
+set first_nets_slack 1.0
+
+proc timing_first_nets {route} {
+  set first {}
+  foreach name $route {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      error "eco: net $name to be routed is not known to timing"
+    }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {[get_property $pin slack_max] < $::first_nets_slack} {
+        lappend first $name
+        break
+      }
+    }
+  }
+  return $first
+}
+
+# A new cell with a pin that the router finds no way into, where the model of pin access found one: it moves to
+# the nearest open site clear of its place and of the pass's knots. In E26 a slew buffer moved off a knot to such
+# a site (DRT-0073).
+proc move_shut_cell {pass try inst_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [info exists ::start_place($inst_name)]} {
+    error "eco: the held route $pass found no way into a pin of $inst_name, which is not a new cell"
+  }
+  set start_names {}
+  foreach other [$block getInsts] {
+    if {[info exists ::start_place([$other getName])]} {
+      lappend start_names [$other getName]
+    }
+  }
+  set r [$inst getBBox]
+  lappend ::pass_knots [grown [list [$r xMin] [$r yMin] [$r xMax] [$r yMax]] $::knot_clearance]
+  global_route -start_incremental
+  lassign [access_move_off [list $inst] [lindex [held_names] 0] $start_names $::pass_knots] moved stuck
+  global_route -end_incremental
+  if {$stuck ne {}} {
+    error "eco: no open site for $inst_name, whose pin the held route $pass could not reach"
+  }
+  check_placement
+  set stream [open $::build_dir/reports/tiles_access.rpt a]
+  puts $stream [format "%-24s no way in: %s moved %.2f um" "$pass try $try" $inst_name \
+    [expr {[lindex $moved 0 1] / 1000.0}]]
+  close $stream
+}
+
 proc route_changed_nets {pass} {
   set dir $::build_dir/held
   file mkdir $dir
   set block [ord::get_db_block]
+  set ::pass_knots {}
   for {set try 1} {1} {incr try} {
     lassign [held_names] held
     array unset is_held
@@ -803,13 +859,15 @@ proc route_changed_nets {pass} {
         }
       }
     }
-    foreach {file names} [list $dir/$pass.route $route $dir/$pass.trunks [lsort -unique $trunks]] {
+    set first [timing_first_nets $route]
+    foreach {file names} [list $dir/$pass.route $route $dir/$pass.trunks [lsort -unique $trunks] $dir/$pass.first $first] {
       set stream [open $file w]
       puts $stream [join $names \n]
       close $stream
     }
     write_def $dir/$pass.patched.def
     set status [catch {exec env HELD_DEF=$dir/$pass.patched.def HELD_ROUTE=$dir/$pass.route HELD_TRUNKS=$dir/$pass.trunks \
+      HELD_FIRST=$dir/$pass.first \
       HELD_OUT=$dir/$pass.routed.def HELD_DRC=$::build_dir/reports/tiles_drc.rpt HELD_CONGESTION=$dir/$pass.congestion.rpt \
       {*}$::env(ECO_ROUTE_SESSION) flow/eco/held_route.tcl >& $dir/$pass.$try.log} message]
     if {!$status} {
@@ -818,7 +876,12 @@ proc route_changed_nets {pass} {
     set stream [open $dir/$pass.$try.log]
     set log [read $stream]
     close $stream
-    if {![regexp {held route: ([0-9]+) violations left} $log - left] || $try == 4} {
+    if {[regexp {No access point for (\S+)/\S+ \(} $log - inst_name] && $try < 6} {
+      puts "eco: the held route $pass found a pin of $inst_name with no way in at try $try"
+      move_shut_cell $pass $try $inst_name
+      continue
+    }
+    if {![regexp {held route: ([0-9]+) violations left} $log - left] || $try == 6} {
       error "eco: the held route $pass failed at try $try, see $dir/$pass.$try.log"
     }
     puts "eco: the held route $pass left $left violations at try $try"
@@ -836,6 +899,8 @@ proc route_changed_nets {pass} {
 
 hold_unchanged_nets
 global_route -end_incremental
+# Slack for the choice of the nets routed first: no wire is extracted yet, so the global routes stand in
+estimate_parasitics -global_routing
 route_changed_nets first
 
 # Timing on extracted wires
@@ -1012,32 +1077,18 @@ global_route -end_incremental
 route_changed_nets repair
 extract_stage tiles_repaired
 
-# Slew, load and setup once more, on the extracted wires of the repaired route, until setup is met
+# Closure on the extracted wires of each route
 # The held wires send some new nets round them, and the cells moved off them lengthen others, so a route can undo
-# the setup that the repair before it reached: the tile number's carry chain went from +0.05 to -0.75 ns at ss
-# between the first repair and the end of the stage (E18). Each round repairs on the wires of the last route, up
-# to three rounds.
-for {set round 0} {1} {incr round} {
-  global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.05 -skip_cell_moves -skip_last_gasp -skip_pin_swap
-  legalize_new repair_again_$round
-  global_route -end_incremental
-  route_changed_nets repair_again_$round
-  extract_stage tiles_repaired
-  set setup [sta::worst_slack -max]
-  puts [format "eco: setup %.3f ns at ss after repair round %d" $setup $round]
-  if {$setup >= 0 || $round == 2} {
-    break
-  }
-}
-report_new_branches $build_dir/reports/tiles_branches.rpt
-
-# Antenna diodes
-# The changed nets are checked with the views that sign-off reads. Each gate over a limit takes diodes beside its
-# pin, two more than the ratio asks for, as the routed top's own diodes do. A gate that would take more than four,
-# at the end of a long scan hop, gets a buf_16 beside it instead, whose large input takes the long wire. A diode
-# adds load to its net, so slew and load are repaired again after each round, and the check runs again.
+# what the repair before it reached: the tile number's carry chain went from +0.05 to -0.75 ns at ss between the
+# first repair and the end of the stage (E22), and a net that an antenna buffer lengthened ended at 427 fF and
+# 1.81 ns of slew at ss after the last antenna round (E23, ES9). Each round therefore checks the last route's
+# extracted wires for antennas, with the views that sign-off reads, and for slew, load, setup and hold, and ends
+# the stage once all pass; otherwise it mends what failed, routes and extracts again, up to five rounds.
+#
+# Antennas: each gate over a limit takes diodes beside its pin, two more than the ratio asks for, as the routed
+# top's own diodes do. A gate that would take more than four, at the end of a long scan hop, gets a buf_16 beside
+# it instead, whose large input takes the long wire. Slew and load are repaired to 10% inside their limits, setup
+# to 0.05 ns, and hold to the routed stage's 0.05 ns at ff, by buffers and by sizing the new cells.
 set antenna_lefs [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$sram.lef $lane_dir/lpa_lane.lef]
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set gates $build_dir/reports/tiles_antenna_gates.txt
@@ -1049,11 +1100,17 @@ for {set round 0} {1} {incr round} {
   set stream [open $gates]
   set lines [split [string trim [read $stream]] \n]
   close $stream
-  if {[llength $lines] == 0} {
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "eco: closure round %d: %d gates over an antenna limit, %d slew and %d load violations, setup %.3f ns, hold %.3f ns" \
+    $round [llength $lines] $slews $loads $setup $hold]
+  if {[llength $lines] == 0 && $slews == 0 && $loads == 0 && $setup >= 0 && $hold >= 0} {
     break
   }
-  if {$round == 2} {
-    error "antenna: [llength $lines] gates over a limit after two rounds, see $gates"
+  if {$round == 5} {
+    error "eco: the stage did not close in five rounds"
   }
   global_route -start_incremental
   foreach line $lines {
@@ -1084,12 +1141,17 @@ for {set round 0} {1} {incr round} {
     }
   }
   repair_design -slew_margin 10 -cap_margin 10
-  legalize_new antenna_$round
+  repair_timing -setup -setup_margin 0.05 -skip_cell_moves -skip_last_gasp -skip_pin_swap
+  if {$hold < 0} {
+    repair_timing -hold -hold_margin 0.05 {*}$hold_options
+  }
+  legalize_new close_$round
   global_route -end_incremental
-  route_changed_nets antenna_$round
+  route_changed_nets close_$round
   extract_stage tiles_repaired
   puts "antenna: $diodes diodes and $buffers buffers in all after round $round, on [llength $lines] gates"
 }
+report_new_branches $build_dir/reports/tiles_branches.rpt
 
 # Fill, and a check that no start cell moved, changed or went
 filler_placement sky130_fd_sc_hd__fill_*
