@@ -1,6 +1,6 @@
-====================================================
-Release 1.2: the tile drop counts as an ECO (E1-E17)
-====================================================
+================================================================
+Releases 1.2 and 1.2.1: the tile drop counts as an ECO (E1-E27)
+================================================================
 
 Release 1.2 adds TILE_DROPS0..3 to release 1.1's routed top. The RTL change is
 ``eco/rtl.patch``, which adds ``lpa_tile_drops`` to ``lpa_regs``. The ECO stage,
@@ -8,7 +8,9 @@ Release 1.2 adds TILE_DROPS0..3 to release 1.1's routed top. The RTL change is
 antenna stage of the build that ``make signoff`` makes, equal to R2's) and saves
 its own database, ``build/lpa_top_eco/pnr/tiles.odb``. Release 1.1's RTL,
 testbench, scripts and databases stay as they are. Every layout run used the
-router at four threads.
+router at four threads. Release 1.2.1 keeps release 1.2's function, patches and
+tests and changes only how the stage routes: every detailed route holds
+release 1.1's unchanged wires (section Release 1.2.1: release 1.1's wires held).
 
 The patch
 =========
@@ -45,7 +47,8 @@ What the stage does
    bridge's read data flops, at (3,380, 1,580) um, where release 1.1's cells fill
    2.0% of the rows. Twenty rounds move each new cell to the mean place of its
    neighbours, and the legalizer puts it on a free site.
-7. Global and detailed routing of the changed nets, timing on OpenRCX
+7. Global and detailed routing of the changed nets (from release 1.2.1 on, with
+   release 1.1's other wires held as special wires), timing on OpenRCX
    parasitics, and the size and source of each lane's clock buffer chosen to
    bring that lane's new flops nearest the mean arrival of the top's flops at
    ss, with none outside their span.
@@ -54,7 +57,9 @@ What the stage does
    routing of their nets. Slew and load once more on the extracted wires.
 9. The antenna check with the views that sign-off reads, then diodes, or a
    ``buf_16`` beside a gate that would need more than four, and slew and load
-   repaired again, in up to two rounds.
+   repaired again, in up to two rounds. From release 1.2.1 on this is one
+   closure loop of up to five rounds, which also checks slew, load, setup and
+   hold on each route's extracted wires and mends what fails.
 10. Fill, and a check that every start cell has its place, orientation and
     master. The stage fails on any difference.
 
@@ -151,6 +156,39 @@ E16   their names given to the detailed router as the nets that     the same lay
       give way last
 E17   E14, with slew and load repaired again after each round of    ES5 had failed on one new net (1.569 ns, 50.5
       antenna cells                                                 fF at ss, after a diode); see below
+E18   every unchanged net of release 1.1 held as a special net in   the router stopped after two iterations with
+      a route session of its own; the new cells that held wires     1,120 violations, most between new nets on
+      shut in moved to open sites first                             met1 and met2 in the window. Its log went with
+                                                                    its machine, and its cause was not found
+E19   the relocation searches every row segment at a height (rows   the first route left 11 violations in three
+      are cut at the macros), and the router is called again while  knots (more nets than tracks) after two calls.
+      its count falls                                               Stopped
+E20   the new cells under a knot move off it; a knot with no new    the first route closed at its second try, but
+      cell under it has the held nets in it released                the splice found that the router's antenna
+                                                                    cure had added two diodes and two repeaters.
+                                                                    Stopped
+E21   the router's antenna cure left out; only the held nets on a   53 gates over an antenna limit after repair,
+      knot's layers within a pitch of it released (3 nets, where    one still after the two rounds. Stopped
+      E20 released 10, two of them clock nets)
+E22   the router cures antennas with bridges alone                  the stage ran through: 644 nets rerouted,
+                                                                    three antenna buffers, but setup -0.75 ns at
+                                                                    ss on the tile number's carry chain
+E23   setup repaired on the extracted wires of each route until     +0.04 / +0.04 ns, 645 nets; ES9 passed every
+      met, up to three rounds                                       check but electrical, on the net that an
+                                                                    antenna buffer lengthened (427 fF, 1.81 ns at
+                                                                    ss)
+E24   one closure loop: antennas, slew, load, setup and hold        setup -0.66, -0.78, -0.51, -0.05 and -0.19 ns
+      checked on each route's extracted wires, up to five rounds    after its rounds: each route took back what
+                                                                    the repair before it gained. Stopped
+E25   the nets under 1.0 ns of setup slack routed first             a buffer moved to and fro between two knots
+                                                                    9.66 um apart until the tries ran out. Stopped
+E26   a cell stays off every knot of the pass, not only the last,   the router found no way into a slew buffer's
+      and the route gets up to six tries                            output at a site that the model of pin access
+                                                                    had passed (DRT-0073). Stopped
+E27   a cell whose pin the router finds no way into moves to        closed at the fourth closure round: +0.06 /
+      another open site                                             +0.04 ns, no antenna, slew or load miss, 570
+                                                                    cells added and 651 nets with new wiring (570
+                                                                    new, 67 with changed pins, 14 released)
 ====  ============================================================  ==============================================
 
 In E12 the latest sink of the clock tree check was a distributor flop at 6.312
