@@ -8,10 +8,11 @@ sky130_fd_sc_hd cells for a main clock of 104 MHz. It holds the lane partition
 The chip sees only ``lpa_top``. The lane's views are delivered as well, because
 the block's timing and static drop are judged flat across both levels.
 
-These notes describe release 1.2, which is release 1.1 with the tile drop
-registers added to the routed top (section Release 1.2). Its figures are given
-there; the rest of these notes are release 1.1's, which release 1.2 keeps unless
-that section says otherwise.
+These notes describe release 1.2.1, which is release 1.1 with the tile drop
+registers added to the routed top, as in release 1.2, and the ECO's nets routed
+with release 1.1's wires held (section Releases 1.2 and 1.2.1). Its figures are
+given there; the rest of these notes are release 1.1's, which release 1.2.1
+keeps unless that section says otherwise.
 
 In release 1.1 both levels passed their whole sign-off run,
 the lane in run L8 and the top in run TS9, and the project's checks across both
@@ -24,8 +25,8 @@ the clock reference of the port budgets, the hand-off constraints and the top's
 timing models, as the sections below give; the outlines, pins and budgets in
 ns are those of release 1.0.
 
-Release 1.2
-===========
+Releases 1.2 and 1.2.1
+======================
 
 Release 1.2 adds four read-only registers to the AHB-Lite map. The interface
 specification gives them in full, in sections Register map, Tile drop counts and
@@ -45,40 +46,47 @@ port, pin, clock, memory, pipeline stage or lane changed, and the outline, pin
 plan, grid, supply feed points and port budgets are release 1.1's.
 
 The registers were added to release 1.1's routed top as an ECO, so the top's
-views are new and the lane's are release 1.1's. What changed in the top's views:
+views are new and the lane's are release 1.1's. Release 1.2.1 has the same
+function and ports as release 1.2; only the ECO's routing and the repair around
+it differ, and with them the cells added and the figures below. What changed in
+release 1.2.1's top views against release 1.1's:
 
-- The netlist gains 596 cells (440 of the new unit ``u_regs.u_tile_drops``, 32
-  OR gates on the register read data, 30 tap and clock buffers, 90 repair
-  buffers, one antenna buffer and three diodes). No cell of release 1.1 moved,
-  was resized or removed, and the GDS and LEF keep its outline and pins.
+- The netlist gains 570 cells (440 of the new unit ``u_regs.u_tile_drops``, 32
+  OR gates on the register read data, 30 tap and clock buffers, 66 repair
+  buffers and two antenna buffers; release 1.2 had 596). No cell of release 1.1
+  moved, was resized or removed, and the GDS and LEF keep its outline and pins.
+- 651 nets have new wiring: 570 new, 67 whose pins changed, and 14 of release
+  1.1 that the ECO released to the router (four of them the trim delay nets of
+  the drop counters' clock gates). Every other net keeps release 1.1's wires.
 - The 144 new flops are scan flops, nine in each chain, so every chain is nine
   flops longer: 1,443 or 1,444 flops with the lanes' (1,434 or 1,435 before).
   The order of the chains' pins is unchanged.
 - The timing models and constraints are written again from the ECO'd top. The
-  mean arrival of ``clk`` at ss moved from 5.767 to 5.788 ns (sign-off, ES6),
-  and so did the reference pin of each port budget.
+  mean arrival of ``clk`` at ss moved from 5.767 to 5.788 ns (sign-off, ES6 and
+  ES10), and so did the reference pin of each port budget.
 
-====================================================  ===========  ===========  ==========
-Figure                                                Release 1.1  Release 1.2  Made by
-====================================================  ===========  ===========  ==========
-top setup, every mode at ss (ns)                      +0.092       +0.083       sign-off,
-                                                                                TS9 / ES6
-top hold, every mode at ff (ns)                       +0.039       +0.037       sign-off
-flat ``func`` setup at ss, hold at ff (ns)            +0.230,      +0.224,      flat check
-                                                      +0.039       +0.037
-``clk`` insertion at ss, earliest to latest (ns)      5.607 to     5.614 to     clock
-                                                      6.272        6.294        check
-``clk`` skew at ss, tt, ff (ns)                       0.634,       0.647,       clock
-                                                      0.353,       0.360,       check
-                                                      0.217        0.220
-mean arrival of ``clk`` at ss, tt, ff (ns)            5.767,       5.788,       sign-off
-                                                      3.148,       3.159,
-                                                      2.050        2.056
-power on the workload at tt (mW)                      185.8        186.2        sign-off
-static drop at the top, ``VPWR``                      0.63%        0.63%        sign-off
-====================================================  ===========  ===========  ==========
+====================================================  ===========  ===========  =============  ==========
+Figure                                                Release 1.1  Release 1.2  Release 1.2.1  Made by
+====================================================  ===========  ===========  =============  ==========
+top setup, every mode at ss (ns)                      +0.092       +0.083       +0.061         sign-off,
+                                                                                               TS9 / ES6 /
+                                                                                               ES10
+top hold, every mode at ff (ns)                       +0.039       +0.037       +0.038         sign-off
+flat ``func`` setup at ss, hold at ff (ns)            +0.230,      +0.224,      +0.058,        flat check
+                                                      +0.039       +0.037       +0.043
+``clk`` insertion at ss, earliest to latest (ns)      5.607 to     5.614 to     5.613 to       clock
+                                                      6.272        6.294        6.291          check
+``clk`` skew at ss, tt, ff (ns)                       0.634,       0.647,       0.646,         clock
+                                                      0.353,       0.360,       0.356,         check
+                                                      0.217        0.220        0.219
+mean arrival of ``clk`` at ss, tt, ff (ns)            5.767,       5.788,       5.788,         sign-off
+                                                      3.148,       3.159,       3.159,
+                                                      2.050        2.056        2.056
+power on the workload at tt (mW)                      185.8        186.2        186.3          sign-off
+static drop at the top, ``VPWR``                      0.63%        0.63%        0.63%          sign-off
+====================================================  ===========  ===========  =============  ==========
 
-``make handoff`` on a release 1.2 build delivers the ECO'd top's views (from
+``make handoff`` on a release 1.2.1 build delivers the ECO'd top's views (from
 ``build/lpa_top_eco/`` and its sign-off run ``build/signoff/lpa_top_eco``) with
 the lane's of release 1.1. The file names are those of release 1.1.
 

@@ -204,7 +204,7 @@ every sink comes 0.01 to 0.05 ns later.
 Nets rerouted
 =============
 
-The target is missed, and stands in ``signoff/pending``. The router routes only
+In release 1.2 the target was missed. The router routes only
 the nets whose pins changed, but to make room for them the detailed router also
 moves the wires of other nets ("sound wires already in the design are loaded,
 not routed anew, but may be moved to make way"). A comparison of the nets of
@@ -221,10 +221,141 @@ E15   fixed wires on every unchanged net               no route: 114 pins shut
                                                        in
 E16   E14, and those nets as the ones to give way      as E14
       last
+E27   those nets held as special wires in a route      651 (ES10), the target
+      session of their own (release 1.2.1)             met
 ====  ==============================================  ======================
 
-The best, E14's stage (E17 with the repair after the antenna cells), gives 1,722
-in ES6.
+Of release 1.2's, the best, E14's stage (E17 with the repair after the antenna
+cells), gives 1,722 in ES6. Release 1.2.1 meets the target: see the next
+section.
+
+Release 1.2.1: release 1.1's wires held
+=======================================
+
+The method
+----------
+
+Each detailed route of the stage (``route_changed_nets`` in
+``flow/eco/tiles.tcl``) writes the patched design as DEF and routes it in a
+session of its own (``flow/eco/held_route.tcl``), read from that DEF. There
+every signal net of release 1.1 whose pins the stage did not change is made a
+special net, its wires special wires (21,126 to 21,139 nets, about 489,000
+shapes), which the router keeps as they are and routes round. Only the new
+nets, the nets whose pins the stage changed and the held nets released to the
+router (below) are routed, the nets under 1.0 ns of setup slack first. The
+router cures antennas with metal bridges alone; its diodes and repeaters would
+be cells that the patched design has not. ``flow/eco/splice.py`` takes the
+routed nets' wiring into the patched DEF, and the database takes it back
+(``flow/eco/wiring.tcl``); the stage fails unless the database then writes the
+spliced DEF byte for byte. The splice is judged by sign-off's DRC, LVS, antenna
+and frozen checks, and by nothing written here. Each pass's files stay in
+``build/lpa_top_eco/pnr/held/``, which is not emptied when the stage runs again,
+so files of passes that a later run does not make can stand beside its own; the
+stage reads only those of its own passes.
+
+Pins shut in
+------------
+
+A held wire is an obstacle, so a new cell whose pin lies under one has no way
+in. ``flow/eco/pin_access.tcl`` models the way in (an mcon and a metal1 landing
+on one of the row's inner tracks, clear of held metal1) and moves each new cell
+whose pins it finds shut in to the nearest free site within 60 um and 12 rows
+where they are open. No held net had to be released for a shut pin. In E27:
+
+===================  ===========  ====  ========  ========
+Step                 Cells moved  Pins  Farthest  Released
+===================  ===========  ====  ========  ========
+placement            155          149   70.14 um  none
+repair               23           30    11.84 um  none
+closure round 0      8            8     19.04 um  none
+closure round 1      5            7     9.62 um   none
+closure round 2      2            1     15.14 um  none
+===================  ===========  ====  ========  ========
+
+The model is not exact: twice the router found no way into a pin at a site
+that the model had passed (DRT-0073; ``load_slew9701`` after repair and
+``load_slew9726`` in closure round 1), and each cell moved again, 9.54 and
+5.98 um. The stage's report is ``build/lpa_top_eco/pnr/reports/tiles_access.rpt``.
+
+Knots
+-----
+
+Where a route left violations, they lay in knots of routed nets, more nets
+than tracks, and the route was run again after each knot was cleared. The new
+cells under a knot moved to the nearest open site clear of every knot of the
+pass: ``u_regs.tile_read_or[13]``, ``[23]`` and ``[24]`` (5.44, 2.72 and 7.78 um)
+in the first route, ``tile_clock_buffer_2`` (1.84 um) and ``load_slew9701``
+(three times) in the route after repair. A knot with no new cell under it had
+the held nets with wire on its layers within a pitch of it released, 14 nets
+at seven knots:
+
+- one at each of four knots on li1 at the drop counters' clock gates, the
+  trim delay nets ``u_regs_g_drops_N__u_count_gate_u_cell_trim_delay*``, whose
+  pins the new lane clock buffers share;
+- three at a met2 knot by ``u_regs.g_palette[13].rg_value[7]`` (``_03429_``,
+  ``net949``, ``net4660``);
+- two and five at met2 and met3 knots among the distributor's lane 2 entry
+  flops, by a slew buffer of the repair (``u_distributor.g_lane_entry[2]``
+  ``entry0_q[47]``, ``[48]`` and ``[58]``, ``net1558``, ``net1674``,
+  ``net1839``, ``net1840``).
+
+Four of the released nets are clock nets of the drop counters' gates. One net
+was released for each knot only at the four li1 knots; at the other three, every
+held net on the knot's layers within a pitch of it was.
+
+Nets rerouted by class
+----------------------
+
+``flow/eco/rerouted.py`` compares each net of release 1.1's final DEF with the
+ECO'd top's (``build/lpa_top_eco/pnr/reports/tiles_rerouted.rpt``); sign-off's
+own count is the goal's figure.
+
+=====================================  =====
+Class (E27)                            Nets
+=====================================  =====
+new nets                               570
+nets of release 1.1 with changed pins  67
+held nets released to the router       14
+other nets whose wiring changed        0
+**wiring differs, in all**             **651**
+sign-off's count of nets rerouted      651 (ES10)
+=====================================  =====
+
+Clock trunks
+------------
+
+The trunks are held like every other net, and one track on either side of
+each trunk segment on met3 to met5 is blocked in each route (664 boxes), so no
+new wire runs beside a trunk on its own layer. New wires still cross the
+trunks on the layers above and below. The trunk nets' capacitance at ss, from
+the stage's extraction, which gives the same 0.3748 pF for ``clktrunk_root``
+as sign-off's parasitics of ES10:
+
+=====================  ===========  =============  =======
+Net                    Release 1.1  Release 1.2.1  Change
+=====================  ===========  =============  =======
+``clktrunk_root_out``  0.3716 pF    0.3748 pF      +3.2 fF
+``clktrunk_east_out``  0.2167 pF    0.2195 pF      +2.8 fF
+``clktrunk_column3``   0.3782 pF    0.3794 pF      +1.2 fF
+``clktrunk_column2``   0.4980 pF    0.4984 pF      +0.4 fF
+other trunks           unchanged    unchanged      0
+=====================  ===========  =============  =======
+
+In release 1.2 the same two nets gained 7 and 8 fF (E12, by flat timing on the
+sign-off views, which counts the pins too, so only the changes compare).
+
+Checks of the project's own flow seen to fail once
+--------------------------------------------------
+
+The held route's count of violations failed E19 (11 left); the splice's check of
+the net sets failed E20 (the router's own antenna cells); the check that the
+held route adds no cell stopped a copy of the session with the router's own
+antenna cure left on, run on E27's last closure route (2 cells added).
+``held_knots`` was run on two bad reports in a scratch session and stopped on
+each (a layer that the technology has not, and a violation without a box). The
+database's write was compared with the spliced DEF after taking back all routed
+nets but one whose wiring had changed (``tile_tap_addr_0_out``, on E22's last
+route): the two differed, as they must.
 
 Result
 ======
@@ -247,24 +378,42 @@ antenna diodes   3
 No hold buffer was needed: with release 1.1's nets held, the new ends met the
 0.05 ns margin at ff after routing.
 
-=========================================  ==============  ===============
-Figure                                      Release 1.1     Release 1.2
-                                            (R2)            (ES6 on E17)
-=========================================  ==============  ===============
-top setup slack, every mode, ss             +0.092 ns       +0.083 ns
-top hold slack, every mode, ff              +0.039 ns       +0.037 ns
-flat func setup at ss, hold at ff           +0.230 /        +0.224 /
-                                            +0.039 ns       +0.037 ns
-clock skew at ss, tt, ff (ns)               0.634, 0.353,   0.647, 0.360,
-                                            0.217           0.220
-latest clock sink at ss                     6.272 ns        6.294 ns
-power on the workload at tt                 185.8 mW        186.2 mW
-top cells as placed (sign-off)              21,390          21,986
-top cell area                               274,441 um2     282,018 um2
-wire length                                 2.439 m         2.547 m
-static IR drop at the top                   0.63%           0.63%
-scan chains                                 1,434-1,435     1,443-1,444
-=========================================  ==============  ===============
+Release 1.2.1's stage (E27) adds 570 cells, all counted by sign-off (no diode
+was needed): the unit's 440, 32 OR gates, 17 tap buffers, 13 clock buffers, 66
+repair buffers and 2 antenna buffers. Again no hold buffer was needed.
+
+=========================================  ==============  ===============  ===============
+Figure                                      Release 1.1     Release 1.2      Release 1.2.1
+                                            (R2)            (ES6 on E17)     (ES10 on E27)
+=========================================  ==============  ===============  ===============
+top setup slack, every mode, ss             +0.092 ns       +0.083 ns        +0.061 ns
+top hold slack, every mode, ff              +0.039 ns       +0.037 ns        +0.038 ns
+flat func setup at ss, hold at ff           +0.230 /        +0.224 /         +0.058 /
+                                            +0.039 ns       +0.037 ns        +0.043 ns
+clock skew at ss, tt, ff (ns)               0.634, 0.353,   0.647, 0.360,    0.646, 0.356,
+                                            0.217           0.220            0.219
+latest clock sink at ss                     6.272 ns        6.294 ns         6.291 ns
+mean arrival of ``clk`` at ss               5.767 ns        5.788 ns         5.788 ns
+power on the workload at tt                 185.8 mW        186.2 mW         186.3 mW
+top cells as placed (sign-off)              21,390          21,986           21,960
+cells added (sign-off)                      -               593              570
+nets rerouted (sign-off)                    -               1,722            651
+top cell area                               274,441 um2     282,018 um2      282,009 um2
+wire length                                 2.439 m         2.547 m          2.555 m
+static IR drop at the top                   0.63%           0.63%            0.63%
+DRC, LVS and antenna (sign-off)             pass            pass             pass
+scan chains                                 1,434-1,435     1,443-1,444      1,443-1,444
+=========================================  ==============  ===============  ===============
+
+In release 1.2.1 the worst flat ``func`` setup path at ss is new: the carry
+chain into lane 3's running count gate enable (+0.058 ns), whose nets the held
+wires lengthen; in 1.2 it was release 1.1's path into the sequencer's store.
+The skew at ss is 0.646 ns, hardly better than release 1.2's 0.647, although
+the trunks' new load fell to about 3 fF. The latest sink is now a drop counter
+flop of release 1.1 (``u_regs.g_drops[2].count_low[0]``, 6.291 ns), whose clock
+comes through the delay line on which lane 2's new clock buffer stands (E13) and
+whose trim delay net was released; how much each of these adds was not
+measured. The hold slack of +0.038 ns is release 1.1's own path.
 
 The ECO'd top's sign-off run ES6 passes every check but gatesim and the goal on
 nets rerouted, which is open. Gatesim runs every bench run on the synthesized

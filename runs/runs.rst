@@ -69,6 +69,18 @@ E17    top    81d84b0     tiles           +0.08    0.00      +0.04   0         0
 ES6    top    81d84b0     sign-off FAIL   +0.083   0.00      +0.037  0         0      282,018    eco
 R3     both   7178d35     sign-off FAIL   +0.083   0.00      +0.037  0         0      282,018    release
 R4     both   0e614dd     sign-off OPEN   +0.083   0.00      +0.037  0         0      282,018    release
+E18    top    d5e9e2c+    route, stopped                                                         eco
+E19    top    d5e9e2c+    route, stopped                                                         eco
+E20    top    d5e9e2c+    route, stopped                                                         eco
+E21    top    d5e9e2c+    antenna, stop.                                                         eco
+E22    top    d5e9e2c+    tiles           -0.75    -3.07     +0.04   0         0                 eco
+E23    top    4f2812e     tiles           +0.04    0.00      +0.04   0         0                 eco
+ES9    top    4f2812e     sign-off FAIL   +0.045   0.00      +0.037  0         0      281,974    eco
+E24    top    c72aab2+    closure, stop.  -0.19              +0.04   0         0                 eco
+E25    top    c72aab2+    route, stopped                                                         eco
+E26    top    c72aab2+    route, stopped                                                         eco
+E27    top    4383efc     tiles           +0.06    0.00      +0.04   0         0                 eco
+ES10   top    4383efc     sign-off FAIL   +0.061   0.00      +0.038  0         0      282,009    eco
 =====  =====  ==========  ==============  =======  ========  ======  ========  =====  =========  ===============
 
 T10 and TS0 used the working tree's flow of 05:04 on a netlist that a clean build does not give, and
@@ -88,6 +100,14 @@ copies of R1's layout with one change each. T15 to T22 give the flow's own
 figures at its last stage, with the same extraction as sign-off.
 
 L9, ES2 to ES6, R3 and R4 (the release runs of 1.2) give sign-off's slacks and cell area; L9 is release 1.1's lane with the merge run in its bench, and ES2 to ES6 are sign-off runs of the ECO'd top of release 1.2 (ES2 failed the clock slew of the new flops, ES5 one new net's slew and load, ES5 and ES6 gate-level runs of the patched testbench, and ES5 and ES6 have the goal on nets rerouted open). E1 to E17 are runs of the ECO stage, with the flow's own figures at its end; E1 stopped in detailed routing, E15 found no pin access, and the runs between those shown are in the ECO's record. ``+`` after a commit marks a working tree with the stage's later changes.
+
+E18 to E27 are runs of release 1.2.1's ECO stage, with release 1.1's wires held
+in every route, and the flow's own figures at its end; those stopped are in the
+ECO's record. ES9 and ES10 are sign-off runs of the ECO'd top on E23 and E27:
+ES9 failed electrical (slew and load on one net after an antenna buffer), and
+both failed the goal check only because the goal on nets rerouted passed (645
+and 651 against 660) while its pending row still stood, which the check asks to
+be removed. E18's log went with its machine.
 
 L5, L6, TS2, R1 and R2 give sign-off's slacks (R1's and R2's the top's, from the release runs of 1.0 and 1.1) and cell area, T12 to T14 the flow's own
 figures at its last stage with its extraction. The lane of L6 was rebuilt byte
