@@ -2,6 +2,56 @@
 Releases
 ========
 
+Release 1.2.1
+=============
+
+Release 1.2.1 is commit 01bc1f6, release 1.2 with the ECO stage routed with
+release 1.1's wires held, and the views that ``make signoff`` and
+``make handoff`` build from it (run R5). Its function, patches and tests are
+release 1.2's. It is signed off: SIGNOFF PASS at the lane and the ECO'd top.
+
+Run R5
+------
+
+One ``make signoff`` ran from a clean clone of 01bc1f6 with an empty build
+folder (19:00 to 20:33, beside a CI run), without the release bars, as R4; the
+pending list was empty. It built release 1.1's levels, the patched sources and
+their synthesis, ran the ECO stage, signed off the lane and the ECO'd top, and
+ran the project's checks on the ECO'd top; make exited 0. ``make handoff`` and
+``make handoff-selftest`` followed on the same build.
+
+::
+
+    SIGNOFF PASS lpa_lane: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    PASS  frozen       5 of 5 items passed
+    PASS  goals        9 of 9 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  antenna      1 of 1 items passed
+    SIGNOFF PASS lpa_top_eco: 31 passed; not applicable: lock, rebuilt, faults
+
+The ECO'd top's layout is the development run E27's byte for byte (final DEF
+and GDS SHA-256 prefixes df2bea05e67d and 7b7a606df130), and its figures equal
+ES10's: setup +0.0610 ns, hold +0.0383 ns, power 186.26 mW, 570 cells added,
+none removed, moved or resized, 651 nets rerouted against 660. Release 1.1's
+top and lane GDS in the same build are R2's (63e7abb69de4 and b93a00e3e426).
+The record check compared the figures with ``runs/signoff.csv``, which still
+holds ES6's, and passed within its 2%.
+
+The project's checks passed on the same build: flat timing (``func`` setup
++0.058 ns at ss, hold +0.043 ns at ff), the clock tree at ss, tt and ff (skew
+0.646, 0.356 and 0.219 ns) and in shift, SRAM paths at ss and ff, the
+floorplan check (lane utilization 59.7%, channels 29.44 um, every pin as
+planned), the scan check (16 chains of 1,443 or 1,444 flops, each through all
+four lanes) and the shift simulation through every chain, ``xcheck``, the BIST
+run and the BIST fault test (stuck cells found as flags 7 and 0).
+
+``make handoff`` wrote 83 files and read back every view with no problem
+(``handoff: 83 files at 01bc1f6a455b (clean), 0 problems``), and the self-test
+failed the read-back of the constraint file that sources another, as it must.
+``.ci/run`` on a clean clone of the same commit, with an empty ``HOME``, passed
+35 of 35 checks (19:33 to 20:17, beside R5).
+
 Release 1.2
 ===========
 

@@ -81,6 +81,7 @@ E25    top    c72aab2+    route, stopped                                        
 E26    top    c72aab2+    route, stopped                                                         eco
 E27    top    4383efc     tiles           +0.06    0.00      +0.04   0         0                 eco
 ES10   top    4383efc     sign-off FAIL   +0.061   0.00      +0.038  0         0      282,009    eco
+R5     both   01bc1f6     sign-off PASS   +0.061   0.00      +0.038  0         0      282,009    release
 =====  =====  ==========  ==============  =======  ========  ======  ========  =====  =========  ===============
 
 T10 and TS0 used the working tree's flow of 05:04 on a netlist that a clean build does not give, and
@@ -107,7 +108,8 @@ ECO's record. ES9 and ES10 are sign-off runs of the ECO'd top on E23 and E27:
 ES9 failed electrical (slew and load on one net after an antenna buffer), and
 both failed the goal check only because the goal on nets rerouted passed (645
 and 651 against 660) while its pending row still stood, which the check asks to
-be removed. E18's log went with its machine.
+be removed. R5 is the release run of 1.2.1, from a clean clone, whose ECO'd top
+is E27's layout byte for byte. E18's log went with its machine.
 
 L5, L6, TS2, R1 and R2 give sign-off's slacks (R1's and R2's the top's, from the release runs of 1.0 and 1.1) and cell area, T12 to T14 the flow's own
 figures at its last stage with its extraction. The lane of L6 was rebuilt byte
