@@ -5,13 +5,11 @@ export PYTHON
 
 LEVELS := lpa_lane lpa_top
 
-.PHONY: handoff flow-gate flow-gate-selftest help test ci signoff signoff-1.1 signoff-lane signoff-top signoff-top-eco early lock \
-	bench-signoff mutants-signoff
+.PHONY: handoff flow-gate flow-gate-selftest help test ci signoff signoff-lane signoff-top early lock bench-signoff mutants-signoff
 
 help:
-	@echo "make test         the CI checks (same as .ci/run)"
-	@echo "make signoff      release 1.1's levels and the ECO'd top from a clean checkout to GDS, then the sign-off command"
-	@echo "make signoff-1.1  release 1.1's sign-off, with its own top"
+	@echo "make test      the CI checks (same as .ci/run)"
+	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command and the project's checks"
 
 # Tool recipes, testbench, model and layout flow
 -include tools/tools.mk
@@ -20,14 +18,10 @@ help:
 -include flow/flow.mk
 -include checks/checks.mk
 
-# Release 1.2's patched sources, their synthesis and tests, and the checks of the ECO'd top
--include eco/eco.mk
-
 # CI: each check runs even if an earlier one failed, and the summary line counts them
 CI_CHECKS ?= model-test cases-check bench-signoff synth-lane synth-top equiv-lane equiv-top \
 	place-lane place-top final-lane final-top equiv-route-lane equiv-route-top equiv-route-selftest flow-gate early floorplan-check floorplan-check-selftest bist-fault xcheck xcheck-bad init-bad \
-	scan-check scan-check-selftest scan-shift scan-shift-selftest flow-gate-selftest \
-	eco-src model-test-eco cases-check-eco bench-signoff-eco synth-top-eco synth-tile-drops equiv-top-eco equiv-tile-drops
+	scan-check scan-check-selftest scan-shift scan-shift-selftest flow-gate-selftest
 
 test ci:
 	$(PYTHON) scripts/run_checks.py $(CI_CHECKS)
@@ -47,30 +41,17 @@ early:
 	signoff run signoff/lpa_lane.toml --early build/lpa_lane/pnr/place.def --out build/signoff/lpa_lane.early
 	signoff run signoff/lpa_top.toml --early build/lpa_top/pnr/place.def --out build/signoff/lpa_top.early
 
-# Whole sign-off of release 1.2: release 1.1's lane and top are built, the ECO
-# stage adds the tile drop registers to the routed top, and the lane and the
-# ECO'd top are signed off, lane first. Then come the project's own checks on
-# the sign-off runs' netlists and parasitics, the floorplan and scan checks on
-# the ECO'd layout, and the four-state reset check, the BIST run and its fault
-# test on the patched RTL. The top's run reads the lane's, so the two never run
-# side by side, even under -j.
+# Whole sign-off, lane first, then the project's own checks on the sign-off
+# run's netlists and parasitics, the floorplan and scan checks on the final
+# layouts, the four-state reset check, and the BIST run and its fault test. The
+# top's run reads the lane's, so the two never run side by side, even under -j.
 signoff:
-	$(MAKE) signoff-lane
-	$(MAKE) final-top
-	$(MAKE) signoff-top-eco
-	$(MAKE) checks-eco
-	$(MAKE) floorplan-check-eco
-	$(MAKE) scan-check-eco scan-shift-eco
-	$(MAKE) xcheck-eco bench-bist-eco bist-fault-eco
-
-# Release 1.1's whole sign-off, as it was released
-signoff-1.1:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-top
 	$(MAKE) checks CHECK_STAGE=signoff
 	$(MAKE) floorplan-check
 	$(MAKE) scan-check scan-shift SCAN_STAGE=$(FINAL_STAGE)
-	$(MAKE) xcheck
+	$(MAKE) xcheck bench-bist bist-fault
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which no pending item may be open
 SIGNOFF_FLAGS ?=
@@ -80,11 +61,6 @@ signoff-lane: final-lane
 
 signoff-top: final-top signoff/lpa_top.sources.toml
 	signoff run signoff/lpa_top.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/lpa_top
-
-# The ECO'd top keeps release 1.1's grid, and so its supply feed points
-signoff-top-eco: $(ECO_APPLIED) final-lane build/lpa_top_eco/pnr/final.def build/lpa_top_eco/final.gds build/lpa_top_eco/synth/lpa_top.v \
-	signoff/lpa_top.sources.toml
-	signoff run signoff/lpa_top_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/lpa_top_eco
 
 # Supply feed points of the top for the IR analysis, at the strap ends on the die edges
 signoff/lpa_top.sources.toml: build/lpa_top/pnr/final.def scripts/power_sources.py
@@ -122,19 +98,18 @@ include tools/handoff.mk
 
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff.work
-HANDOFF_CHECKS := build/checks/eco_signoff
+HANDOFF_CHECKS := build/checks/signoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_PAIRS := fast:ff_n40C_1v95 typical:tt_025C_1v80 slow:ss_100C_1v60
 HANDOFF_ALLOW_STALE ?=
-# Release 1.2 hands off the ECO'd top with release 1.1's lane. HANDOFF_SIGNOFF holds a link for each level to
-# the sign-off run of its final layout, under the level's name.
+# HANDOFF_SIGNOFF holds a link for each level to the sign-off run of its final layout, under the level's name
 HANDOFF_SIGNOFF := build/handoff.runs
-HANDOFF_TOP_RUN := build/signoff/lpa_top_eco
+HANDOFF_TOP_RUN := build/signoff/lpa_top
 HANDOFF_LANE_RUN := build/signoff/lpa_lane
-HANDOFF_TOP_GDS := build/lpa_top_eco/final.gds
-TOP_STAGE := tiles
-TOP_STAGE_DB := build/lpa_top_eco/pnr/$(TOP_STAGE).odb
-TOP_STAGE_INPUTS := build/lpa_top_eco/pnr/$(TOP_STAGE).inputs
+HANDOFF_TOP_GDS := build/lpa_top/final.gds
+TOP_STAGE := $(FINAL_STAGE)
+TOP_STAGE_DB := build/lpa_top/pnr/$(TOP_STAGE).odb
+TOP_STAGE_INPUTS := build/lpa_top/pnr/$(TOP_STAGE).inputs
 HANDOFF_TOP_MODES := func shift capture mbist
 HANDOFF_MODE_FILES := lpa_lane.func lpa_lane.shift $(addprefix lpa_top.,$(HANDOFF_TOP_MODES))
 

@@ -20,6 +20,7 @@
     "rtl/lpa_tile_sequencer.sv",
     "rtl/lpa_ahb_slave.sv",
     "rtl/lpa_reg_bridge.sv",
+    "rtl/lpa_tile_drops.sv",
     "rtl/lpa_regs.sv",
     "rtl/lpa_mbist.sv",
     "rtl/lpa_top.sv"
@@ -70,7 +71,9 @@
       "+test=ahb",
       "+test=reset_main",
       "+test=reset_bus",
-      "+test=reset_both +verilator+rand+reset+2"
+      "+test=reset_both +verilator+rand+reset+2",
+      "+test=tile_drops",
+      "+test=tile_drops_saturate"
     ],
     "timescale": "1ns/1ps"
   },

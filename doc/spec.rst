@@ -388,9 +388,10 @@ TILE_DROPSn reads the tile number in bits 31:16 and the held count of lane n in
 bits 15:0. For example, when lane 2 dropped five fragments of the seventh tile
 drained since the reset, TILE_DROPS2 reads 0x00070005 from the drain start of
 that tile to the next one. The read data of the unit is 0 outside word addresses
-0x008 to 0x00B and is ORed onto the output of the read multiplexer of release
-1.1, which reads 0 at those addresses. The function thus adds gates to the
-routed read path and leaves the multiplexer as it was.
+0x008 to 0x00B and is ORed onto the output of the register read multiplexer,
+which reads 0 at those addresses. Release 1.2 so added the function to release
+1.1's routed read path without changing the multiplexer; from release 1.3 the
+whole read path is synthesized from this RTL.
 
 Lane pipeline
 =============
@@ -628,12 +629,17 @@ The north band carries the top macro's read channel, the south band the bottom
 macro's write channel, and the edge and middle channels the port 0 address pins
 of the stacks beside them.
 
-The RTL was frozen at commit 89f9a48. One change followed, the reset retiming
-stage described under Resets, made for the timing reason given there. Release
-1.2 adds the tile drop counts (new in release 1.2) as a change to the routed
-layout of release 1.1. The change adds their registers, clock gates and logic,
-with OR gates on the read data, and leaves the logic of release 1.1 in place.
-The outline above was re-derived after the freeze to meet the utilization target as
+The RTL was frozen at commit 89f9a48. Three changes followed, each for its own
+reason: the reset retiming stage described under Resets (release 1.0), for the
+timing reason given there; the clock gates described under Clock gating
+(release 1.1), for registers that clocked without loading; and the tile drop
+counts (release 1.2), for the registers TILE_DROPS0..3 that the interface
+specification adds (section Tile drop counts). Release 1.2 added the tile drop
+counts as a change to the routed layout of release 1.1, with their registers,
+clock gates and logic and OR gates on the read data, and left the logic of
+release 1.1 in place. From release 1.3 the same RTL is part of the base:
+``lpa_tile_drops`` is synthesized, gated, scanned and laid out with the rest of
+the top, and no stage of the flow treats it apart. The outline above was re-derived after the freeze to meet the utilization target as
 routed, and each level's pins are placed from a committed pin plan, so the pin
 order no longer follows the netlist. The integration notes give both levels' die
 and core and every pin in its order along the edges. Later RTL changes need a

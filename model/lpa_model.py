@@ -10,6 +10,8 @@ CHANNELS = 3
 INTENSITY_MAX = 0xFFFFF
 CHANNEL_MAX = 0xFFFF
 DROP_MAX = 0xFFFFFFFF
+TILE_DROP_MAX = 0xFFFF
+TILE_NUMBER_MASK = 0xFFFF
 RESOLVE_SHIFT = 19
 
 # Merge outcomes
@@ -171,6 +173,29 @@ class LpaModel:
         self.drops = [0] * LANES
         self.stats = [dict.fromkeys(OUTCOMES + ("discarded", "saturated"), 0) for _ in range(LANES)]
 
+        # Drops of the tile in progress, and TILE_DROPS: the last drained tile's counts and number
+        self.tile_drops = [0] * LANES
+        self.tile_copy = [0] * LANES
+        self.tile_number = 0
+
+    # Resets, BIST and DROP_CLEAR
+
+    def reset(self):
+        """rst_n: palette and counters to 0, a tile in progress abandoned and its slots cleared by INIT."""
+        self.palette = [(0, 0, 0)] * CLASSES
+        self.slots = [[(0, 0)] * QUADS for _ in range(LANES)]
+        self.drops = [0] * LANES
+        self.tile_drops = [0] * LANES
+        self.tile_copy = [0] * LANES
+        self.tile_number = 0
+
+    def run_bist(self):
+        """A BIST run between tiles, with the INIT after it, which clears the slots and nothing else."""
+        self.slots = [[(0, 0)] * QUADS for _ in range(LANES)]
+
+    def drop_clear(self):
+        self.drops = [0] * LANES
+
     # Palette
 
     def write_palette(self, color_class, rg_word, b_word):
@@ -214,6 +239,7 @@ class LpaModel:
                 stats["saturated"] += 1
         if outcome in (DROPPED_NEW, REPLACED):
             self.drops[lane] = min(DROP_MAX, self.drops[lane] + 1)
+            self.tile_drops[lane] = min(TILE_DROP_MAX, self.tile_drops[lane] + 1)
         return outcome
 
     def fragment_beat(self, frag_data, frag_keep):
@@ -230,7 +256,14 @@ class LpaModel:
             pix_data |= pack_pixel(red, green, blue) << (48 * lane)
         return pix_data
 
+    def start_drain(self):
+        """TILE_DROPS take the tile's counts and the next number, and the counts restart from 0."""
+        self.tile_copy = list(self.tile_drops)
+        self.tile_drops = [0] * LANES
+        self.tile_number = (self.tile_number + 1) & TILE_NUMBER_MASK
+
     def drain(self):
+        self.start_drain()
         beats = [self.resolve_quad(quad) for quad in range(QUADS)]
         self.slots = [[(0, 0)] * QUADS for _ in range(LANES)]
         return beats
@@ -240,6 +273,10 @@ class LpaModel:
         for lane in range(LANES):
             word |= self.drops[lane] << (32 * lane)
         return word
+
+    def tile_drops_word(self, lane):
+        """TILE_DROPS<lane> as read: the number in bits 31:16, the count in bits 15:0."""
+        return self.tile_number << 16 | self.tile_copy[lane]
 
 
 # Case records

@@ -21,8 +21,9 @@ module lpa_regs
   output logic [PAL_ADDR_BITS-1:0]  pal_addr,
   output logic [CHANNEL_BITS-1:0]   pal_data,
 
-  // Drop pulses from the lanes
+  // Drop pulses from the lanes, drain start from the sequencer
   input  logic [LANES-1:0]          lane_drop,
+  input  logic                      lane_drain_start,
 
   // Status
   input  logic [2:0]                phase,
@@ -60,6 +61,9 @@ module lpa_regs
   logic [LANES-1:0]        count_enable;
   logic [LANES-1:0]        count_clk;
   logic [31:0]             drop_count [LANES];
+
+  logic [31:0]             base_rdata;
+  logic [31:0]             tile_rdata;
 
   // Decode
   assign ctrl_write = access & write & (addr == CTRL_ADDR);
@@ -194,24 +198,39 @@ module lpa_regs
     assign drop_count[lane] = {count_high, count_low};
   end
 
+  // Tile drop counts
+  lpa_tile_drops u_tile_drops (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .drop        (drop),
+    .drain_start (lane_drain_start),
+    .addr        (addr),
+    .rdata       (tile_rdata)
+  );
+
   // Read back
   assign status = {20'd0, bist_fail, bist_done, bist_running, bist_pending, 3'd0, idle, 1'b0, phase};
 
   always_comb begin
-    rdata = '0;
+    base_rdata = '0;
     if (palette_hit) begin
       if (addr[0]) begin
-        rdata = {16'd0, palette_b[palette_class]};
+        base_rdata = {16'd0, palette_b[palette_class]};
       end else begin
-        rdata = palette_rg[palette_class];
+        base_rdata = palette_rg[palette_class];
       end
     end else if (drops_hit) begin
-      rdata = drop_count[addr[1:0]];
+      base_rdata = drop_count[addr[1:0]];
     end else if (addr == STATUS_ADDR) begin
-      rdata = status;
+      base_rdata = status;
     end else if (addr == BIST_RESULT_ADDR) begin
-      rdata = {{(32 - LANES * MEMS){1'b0}}, bist_result};
+      base_rdata = {{(32 - LANES * MEMS){1'b0}}, bist_result};
     end
   end
+
+  // The tile drop words are ORed onto the older multiplexer, which reads 0 at
+  // their addresses, so that its gates stay as they were routed.
+  assign rdata = base_rdata | tile_rdata;
 
 endmodule

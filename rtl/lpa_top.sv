@@ -607,6 +607,7 @@ module lpa_top
     .pal_addr     (pal_addr),
     .pal_data     (pal_data),
     .lane_drop    (lane_drop),
+    .lane_drain_start (lane_drain_start),
     .phase        (phase),
     .idle         (sequencer_idle),
     .bist_pending (bist_request),

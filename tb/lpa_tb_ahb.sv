@@ -43,6 +43,7 @@ module lpa_tb_ahb (
   int          op_status [OPS_MAX];
   int          op_reset_age [OPS_MAX];
   int          op_wait_states [OPS_MAX];
+  realtime     op_start_time [OPS_MAX];
 
   // Outcome of the last single transfer
   logic [31:0] last_data = '0;
@@ -155,6 +156,7 @@ module lpa_tb_ahb (
         if (issued < op_count) begin
           data_op = issued;
           op_reset_age[data_op] = reset_age;
+          op_start_time[data_op] = $realtime;
           issued++;
           wdata <= #(DRIVE_DELAY) op_wdata[data_op];
           if (issued < op_count) begin

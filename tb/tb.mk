@@ -21,7 +21,7 @@ XCHECK_FILES := $(bench_root)tb/xcheck_tb.sv
 CASE_FILES := $(wildcard tests/cases/*.hex)
 
 # Runs of lpa_tb, each with its own plusargs
-BENCH_RUNS := workload merge occlude tileend stalls bist ahb reset_main reset_bus reset_both
+BENCH_RUNS ?= workload merge occlude tileend stalls bist ahb reset_main reset_bus reset_both tile_drops tile_drops_saturate
 BENCH_ARGS_reset_both := +verilator+rand+reset+2
 
 # Macros given a stuck cell, and what the four-state run leaves out
