@@ -660,6 +660,57 @@ points as sources. Static IR drop stays within 3% per rail. A lane's drop adds t
 the top's, so we give the top 2% (36 mV at 1.80 V) and each lane 1% (18 mV). The
 macros are uncharacterized and count as 6 mW each (72 mW for twelve), an estimate.
 
+Spare cells
+===========
+
+From release 1.3 both levels carry spare cells, so that a fault found after
+tape-out can be fixed by an ECO in metal alone: the RTL change is a patch, as
+the requirements' ECO rules ask, and its gates are spares already placed,
+rewired by new wires and vias with no base layer changed. They serve no
+function of the present design.
+
+Spares come in clusters. Every cluster has the same mix of 16 cells, chosen
+from the cells that the synthesized levels use most:
+
+==============================  =====  ======================================
+Cell                            Count  Use in a fix
+==============================  =====  ======================================
+``conb_1``                      1      tie cell, its low output on every
+                                       spare input of the cluster
+``inv_1``                       2      inversion, or a delay in a hold fix
+``nand2_1``, ``nor2_1``         2, 2   any small function
+``and2_1``, ``or2_1``           1, 1   enables and flags
+``xor2_1``                      1      compares and parity
+``mux2_1``                      1      selects and bypasses
+``a21oi_1``, ``o21ai_1``        1, 1   gating of a term
+``buf_4``                       1      a long or heavy net
+``sdfxtp_1``                    1      register without reset, the commonest
+                                       at both levels
+``sdfrtp_1``                    1      register with asynchronous reset, as
+                                       the control registers use
+==============================  =====  ======================================
+
+A cluster takes about 134 um2, so 16 clusters in a lane and 20 at the top are
+about 1% of each level's cell area and add about half a point to the lane's
+utilization. The clusters stand on a regular grid over each level where the
+placer has put the logic, and the grid gives more of them to the logic that a
+fix is likeliest to touch: the merge and resolve pipeline in the lane, and the
+distributor, sequencer, output store, registers and bridge at the top. None
+stands in a plain channel between partitions. Two of the top's clusters stand
+beside the AHB-Lite slave and the fabric half of the register bridge, and
+their flops are clocked by ``hclk``, so that a fix in the fabric domain needs
+no new crossing.
+
+The gates' inputs are tied low and their outputs are open. The spare flops are
+ordinary scan flops on ungated leaves of their clock tree, with their data
+input tied low, the reset flop's reset on its domain's reset net, and both in
+the scan chains. A fix that needs a register therefore rewires only its data
+input and output, and scan tests every spare flop as it tests the rest.
+
+A metal-only fix stays within one level's pins. Every lane output is in use and
+the lane's pins are as delivered, so a new signal between a lane and the top
+needs a new base. The cell count is reported with and without the spares.
+
 Clock plan
 ==========
 

@@ -29,6 +29,21 @@ STACK_CHANNEL_MIN = 90.0
 # A pin may stand this far from its planned place
 PIN_TOLERANCE = 0.01
 
+# Spare clusters: the kind of each cell after the cluster's name, and its master
+KIT = "sky130_fd_sc_hd__"
+SPARE_MIX = {"tie": "conb_1", "inv_0": "inv_1", "inv_1": "inv_1", "nand2_0": "nand2_1", "nand2_1": "nand2_1",
+             "nor2_0": "nor2_1", "nor2_1": "nor2_1", "and2_0": "and2_1", "or2_0": "or2_1", "xor2_0": "xor2_1",
+             "mux2_0": "mux2_1", "aoi21_0": "a21oi_1", "oai21_0": "o21ai_1", "buf_0": "buf_4",
+             "flop": "sdfxtp_1", "flop_reset": "sdfrtp_1"}
+SPARE_FLOPS = ("flop", "flop_reset")
+# Clusters of each level by clock, and the pin at the root of each clock
+SPARE_CLUSTERS = {"lpa_lane": {"clk": 16}, "lpa_top": {"clk": 18, "hclk": 2}}
+CLOCK_ROOTS = {"lpa_lane": {("PIN", "clk"): "clk"},
+               "lpa_top": {("u_clk_mux.u_cell", "X"): "clk", ("u_hclk_mux.u_cell", "X"): "hclk"}}
+# No spare stands between hard blocks closer than this side by side
+SPARE_CHANNEL_MAX = 100.0
+POWER_PINS = {"VPWR", "VGND", "VPB", "VNB"}
+
 failures = []
 
 
@@ -38,24 +53,43 @@ def verdict(ok, item, detail):
         failures.append(item)
 
 
-def read_lef_sizes(paths):
+def read_lef(paths):
+    """Size of each macro, and the direction of each of its signal pins (None where the LEF gives none)."""
     sizes = {}
+    directions = {}
     for path in paths:
         macro = None
+        pin = None
         with open(path) as stream:
             for line in stream:
                 words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
+                if len(words) < 2:
+                    continue
+                if words[0] == "MACRO":
                     macro = words[1]
-                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    pin = None
+                    directions[macro] = {}
+                elif macro and pin is None and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                    key = pin.replace("\\", "")
+                    if pin not in POWER_PINS:
+                        directions[macro][key] = None
+                elif pin and words[:2] == ["END", pin]:
+                    pin = None
+                elif pin and key in directions[macro]:
+                    if words[0] == "DIRECTION":
+                        directions[macro][key] = words[1]
+                    elif words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                        del directions[macro][key]
+    return sizes, directions
 
 
 def read_def(path):
     """The parts of a DEF that the checks need, in microns."""
     design = {"components": {}, "pins": {}, "pin_places": {}, "rows": [], "blockages": [], "nets": {},
-              "layers": set(), "tracks": {}}
+              "layers": set(), "tracks": {}, "port_directions": {}}
     with open(path) as stream:
         text = stream.read()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -74,18 +108,28 @@ def read_def(path):
         x, y, count_x, count_y, step_x, step_y = (int(v) for v in match.groups())
         design["rows"].append((x / scale, y / scale, (x + count_x * step_x) / scale))
 
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
-    for match in re.finditer(r"- (\S+) (\S+)(.*?);", section, re.S):
-        name, master, rest = match.groups()
-        place = re.search(r"(PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", rest)
-        if place:
-            design["components"][name] = (master, int(place.group(2)) / scale, int(place.group(3)) / scale, place.group(4))
+    # Components and nets statement by statement: one that does not read is kept for the check to fail on
+    design["unread"] = []
+    count, section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S).groups()
+    statements = def_statements(section, "COMPONENTS", design["unread"])
+    for statement in statements:
+        match = re.fullmatch(r"- (\S+) (\S+)((?:\s+\+.*)?)", statement, re.S)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3)) if match else None
+        if not match or (not place and re.search(r"\+ (PLACED|FIXED|COVER)\b", match.group(3))):
+            design["unread"].append(f"component {statement[:80]}")
+        elif place:
+            design["components"][match.group(1)] = (match.group(2), int(place.group(2)) / scale,
+                                                    int(place.group(3)) / scale, place.group(4))
         else:
-            design["components"][name] = (master, None, None, None)
+            design["components"][match.group(1)] = (match.group(2), None, None, None)
+    if len(statements) != int(count):
+        design["unread"].append(f"COMPONENTS {count}, but {len(statements)} statements")
 
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
     for match in re.finditer(r"- (\S+) \+ NET (\S+)(.*?);", section, re.S):
         name, _, rest = match.groups()
+        direction = re.search(r"\+ DIRECTION (\S+)", rest)
+        design["port_directions"][name] = direction.group(1) if direction else None
         layers = re.findall(r"LAYER (\S+)", rest)
         design["layers"].update(layers)
         place = re.search(r"(PLACED|FIXED) \( (-?\d+) (-?\d+) \)", rest)
@@ -104,13 +148,29 @@ def read_def(path):
     if special:
         design["layers"].update(re.findall(r"(?:ROUTED|NEW) (\S+)", special.group(1)))
 
-    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
-    for match in re.finditer(r"- (\S+)(.*?);", section, re.S):
-        name, rest = match.groups()
-        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", rest)
-        design["layers"].update(re.findall(r"(?:ROUTED|NEW) (\S+)", rest))
+    # A net's connections stand ahead of its first option
+    count, section = re.search(r"^NETS (\d+) ;(.*?)^END NETS", text, re.M | re.S).groups()
+    statements = def_statements(section, "NETS", design["unread"])
+    for statement in statements:
+        match = re.fullmatch(r"- (\S+)(.*)", statement, re.S)
+        connections = re.split(r"\s\+\s", match.group(2), maxsplit=1)[0] if match else ""
+        if not match or not re.fullmatch(r"(?:\s*\(\s*[^\s()]+\s+[^\s()]+\s*\))*\s*", connections):
+            design["unread"].append(f"net {statement[:80]}")
+            continue
+        design["nets"][match.group(1)] = re.findall(r"\(\s*([^\s()]+)\s+([^\s()]+)\s*\)", connections)
+        design["layers"].update(re.findall(r"(?:ROUTED|NEW) (\S+)", match.group(2)))
+    if len(statements) != int(count):
+        design["unread"].append(f"NETS {count}, but {len(statements)} statements")
     design["routed"] = bool(re.search(r"^\s*\+ ROUTED ", section, re.M))
+    design["pin_net"] = {pin: net for net, pins in design["nets"].items() for pin in pins}
     return design
+
+
+def def_statements(section, name, unread):
+    statements = [statement.strip() for statement in section.split(";")]
+    if statements[-1]:
+        unread.append(f"{name}: no semicolon after {statements[-1][:80]}")
+    return [statement for statement in statements if statement]
 
 
 def pin_edge(design, x, y):
@@ -331,11 +391,291 @@ def check_scan(design):
     missing = scan_flops - reached
     verdict(scan_flops and not missing, "scan enable",
             f"{len(reached & scan_flops)} of {len(scan_flops)} scan flops on scan_en")
-    print("NOTE scan chains: not stitched at this stage, so chain count and lengths are not checked")
+    print("NOTE scan chains: count and lengths are judged by the scan check, not here")
+    return reached
+
+
+def trace_back(design, directions, net, roots):
+    """Follow a net back through buffers, inverters and clock gates to its source.
+
+    Returns the kind of source (root, port, cell, tie or error), its name, the clock gates passed and whether
+    the way inverts."""
+    components = design["components"]
+    gates = []
+    inverted = False
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        terms = design["nets"].get(net, [])
+        for term in terms:
+            if term in roots:
+                return "root", roots[term], gates, inverted
+        ports = [pin for inst, pin in terms if inst == "PIN" and design["port_directions"].get(pin) != "OUTPUT"]
+        if ports:
+            return "port", f"port {ports[0]}", gates, inverted
+
+        drivers = []
+        for inst, pin in terms:
+            if inst == "PIN":
+                continue
+            master = components.get(inst, (None,))[0]
+            if pin.replace("\\", "") not in directions.get(master, {}):
+                return "error", f"{inst} {pin}, a pin that the LEFs do not give ({master})", gates, inverted
+            if directions[master][pin.replace("\\", "")] == "OUTPUT":
+                drivers.append((inst, pin, master))
+        if len(drivers) != 1:
+            return "error", f"{len(drivers)} drivers on {net}", gates, inverted
+
+        inst, pin, master = drivers[0]
+        inputs = sorted(name for name, direction in directions[master].items() if direction == "INPUT")
+        if re.search(r"__s?dlclkp_\d+$", master):
+            gates.append(inst)
+            net = design["pin_net"].get((inst, "CLK"))
+        elif inputs == ["A"] and pin in ("X", "Y"):
+            inverted ^= pin == "Y"
+            net = design["pin_net"].get((inst, "A"))
+        else:
+            kind = "tie" if re.search(r"__conb_\d+$", master) else "cell"
+            return kind, f"{net} ({inst} {pin}, {master.replace(KIT, '')})", gates, inverted
+    return "error", "an open input" if net is None else f"a loop through {net}", gates, inverted
+
+
+def box_of(sizes, component):
+    master, x, y, orient = component
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x, y, x + width, y + height
+
+
+def judge(item, faults, detail):
+    """PASS with the detail where nothing is wrong, or FAIL with the first few faults."""
+    more = f" and {len(faults) - 4} more" if len(faults) > 4 else ""
+    verdict(not faults, item, detail if not faults else "; ".join(faults[:4]) + more)
+
+
+def check_spares(design, library, scan_enabled, region, blocks=(), utilization=None):
+    sizes, directions = library
+    components = design["components"]
+    level = design["name"]
+    roots = CLOCK_ROOTS[level]
+    expected = SPARE_CLUSTERS[level]
+
+    unknown = sorted({c[0] for c in components.values() if c[0] not in sizes or c[0] not in directions})
+    judge("cell masters", [f"{master} is in no LEF" for master in unknown],
+          f"{len(components)} components, every master in the LEFs")
+
+    # Clusters by name
+    clusters = defaultdict(dict)
+    strays = []
+    for name in components:
+        match = re.fullmatch(r"(spare\d\d)_(\w+)", name)
+        if match:
+            clusters[match.group(1)][match.group(2)] = name
+        elif name.startswith("spare"):
+            strays.append(name)
+    spares = {name for cells in clusters.values() for name in cells.values()} | set(strays)
+    if not spares:
+        verdict(False, "spare cells", f"none in this DEF, where {level} wants {sum(expected.values())} clusters")
+        return
+    pins_of = defaultdict(dict)
+    for (inst, pin), net in design["pin_net"].items():
+        if inst in spares:
+            pins_of[inst][pin.replace("\\", "")] = net
+
+    # Mix
+    order = [KIT + master for master in dict.fromkeys(SPARE_MIX.values())]
+    masters = defaultdict(int)
+    for name in spares:
+        masters[components[name][0]] += 1
+    print("NOTE spare cells by type: " + ", ".join(
+        f"{master.replace(KIT, '')} {masters[master]}"
+        for master in sorted(masters, key=lambda m: (order.index(m) if m in order else len(order), m))))
+
+    # The flops are not dont_touch, so repair may give one another drive strength; only the function counts
+    faults = [f"{name} is in no cluster" for name in sorted(strays)]
+    resized = []
+    for cluster, cells in sorted(clusters.items()):
+        for kind, master in SPARE_MIX.items():
+            placed = components[cells[kind]][0] if kind in cells else None
+            if placed is None:
+                faults.append(f"{cluster} lacks {kind}")
+            elif re.sub(r"_\d+$", "", placed) != KIT + re.sub(r"_\d+$", "", master):
+                faults.append(f"{cells[kind]} is {placed.replace(KIT, '')}, not {master}")
+            elif placed != KIT + master:
+                resized.append(f"{cells[kind]} {placed.replace(KIT, '')}")
+        faults += [f"{cells[kind]} is a cell too many" for kind in sorted(cells) if kind not in SPARE_MIX]
+    if resized:
+        print(f"NOTE spare cells of another drive strength than the mix: {', '.join(resized)}")
+    judge("spare mix", faults, f"{len(clusters)} clusters of {len(SPARE_MIX)} cells, each with the whole mix")
+
+    # Gates and tie cells
+    inputs = []
+    outputs = []
+    ties = []
+    input_count = 0
+    output_count = 0
+    for cluster, cells in sorted(clusters.items()):
+        tie_net = f"{cluster}_tie_lo"
+        loads = set()
+        for kind, name in sorted(cells.items()):
+            pins = directions.get(components[name][0], {})
+            nets = pins_of[name]
+            inputs += [f"{name} {pin} is no pin of its LEF" for pin in nets if pin not in pins]
+            if kind == "tie":
+                loads.add((name, "LO"))
+                if nets.get("LO") != tie_net or nets.get("HI"):
+                    ties.append(f"{name} LO on {nets.get('LO') or 'no net'}, HI on {nets.get('HI') or 'no net'}")
+                continue
+            if kind in SPARE_FLOPS:
+                loads.add((name, "D"))
+                continue
+            for pin, direction in sorted(pins.items()):
+                if direction == "INPUT":
+                    input_count += 1
+                    loads.add((name, pin))
+                    if nets.get(pin) != tie_net:
+                        inputs.append(f"{name} {pin} on {nets.get(pin) or 'no net'}")
+                elif direction == "OUTPUT":
+                    output_count += 1
+                    if nets.get(pin):
+                        outputs.append(f"{name} {pin} on {nets[pin]}")
+                else:
+                    inputs.append(f"{name} {pin} has no direction in its LEF")
+        if tie_net not in design["nets"]:
+            ties.append(f"no net {tie_net}")
+        for inst, pin in design["nets"].get(tie_net, []):
+            diode = re.search(r"__diode_\d+$", components.get(inst, ("",))[0]) and pin == "DIODE"
+            if (inst, pin.replace("\\", "")) not in loads and not diode:
+                ties.append(f"{tie_net} also on {inst} {pin}")
+    judge("spare gate inputs", inputs + ([] if input_count else ["no gate inputs"]),
+          f"{input_count} pins, each on its own cluster's tie net")
+    judge("spare gate outputs", outputs + ([] if output_count else ["no gate outputs"]),
+          f"{output_count} pins, none on a net")
+    judge("spare tie cells", ties, f"{len(clusters)} ties, LO on the cluster's tie net and HI open")
+
+    # Flops: data, clock, reset and scan
+    flops = []
+    data = []
+    clock = []
+    reset = []
+    enable = []
+    chain = []
+    clock_of = {}
+    reset_of = {}
+    for cluster, cells in sorted(clusters.items()):
+        sources = set()
+        for kind in SPARE_FLOPS:
+            if kind not in cells:
+                continue
+            name = cells[kind]
+            nets = pins_of[name]
+            flops.append(name)
+            if nets.get("D") != f"{cluster}_tie_lo":
+                data.append(f"{name} D on {nets.get('D') or 'no net'}")
+
+            source_kind, source, gates, inverted = trace_back(design, directions, nets.get("CLK"), roots)
+            sources.add(source if source_kind == "root" else None)
+            if gates:
+                clock.append(f"{name} gated by {gates[0]}")
+            elif source_kind != "root":
+                clock.append(f"{name} CLK from {source}")
+            elif inverted:
+                clock.append(f"{name} CLK inverted from {source}")
+
+            if name not in scan_enabled:
+                enable.append(f"{name} SCE not on scan_en")
+            chain += [f"{name} {pin} open" for pin in ("SCD", "Q") if not nets.get(pin)]
+
+            if kind == "flop_reset":
+                net = nets.get("RESET_B")
+                source_kind, source, gates, inverted = trace_back(design, directions, net, {})
+                reset_of[cluster] = source
+                if net is None:
+                    reset.append(f"{name} RESET_B open")
+                elif re.fullmatch(r"spare\d\d_tie_lo", net) or source_kind == "tie":
+                    reset.append(f"{name} RESET_B on a tie, {source}")
+                elif source_kind == "error" or gates or inverted:
+                    reset.append(f"{name} RESET_B on {net} from {source}" + (", inverted" if inverted else "")
+                                 + (f", through {gates[0]}" if gates else ""))
+        clock_of[cluster] = next(iter(sources)) if len(sources) == 1 else None
+        if len(sources) > 1:
+            clock.append(f"{cluster} flops on different clocks")
+    if not flops:
+        data.append("no spare flops")
+    judge("spare flop data", data, f"{len(flops)} D pins on their clusters' tie nets")
+    judge("spare flop clocks", clock,
+          f"{len(flops)} flops on {', '.join(sorted(set(filter(None, clock_of.values()))))}, none gated")
+    counts = defaultdict(int)
+    for source in reset_of.values():
+        counts[source] += 1
+    judge("spare flop resets", reset + ([] if reset_of else ["no spare reset flops"]),
+          f"{len(reset_of)} reset flops on reset trees, "
+          + ", ".join(f"{count} from {source}" for source, count in sorted(counts.items())))
+    judge("spare scan enable", enable, f"{len(flops)} of {len(flops)} spare flops on scan_en")
+    judge("spare scan chains", chain, f"{len(flops)} spare flops with SCD and Q on nets")
+
+    # Places: regions at the level's own grain, and the channels that no spare may stand in
+    unplaced = sorted(name for name in spares if components[name][1] is None or components[name][0] not in sizes)
+    judge("spare placement", [f"{name} not placed or of no size" for name in unplaced], f"{len(spares)} cells placed")
+    boxes = {name: box_of(sizes, components[name]) for name in spares if name not in unplaced}
+    places = {}
+    for cluster, cells in sorted(clusters.items()):
+        placed = [boxes[name] for name in cells.values() if name in boxes]
+        if not placed:
+            continue
+        x = sum(box[0] + box[2] for box in placed) / (2 * len(placed))
+        y = sum(box[1] + box[3] for box in placed) / (2 * len(placed))
+        width = max(box[2] for box in placed) - min(box[0] for box in placed)
+        height = max(box[3] for box in placed) - min(box[1] for box in placed)
+        places[cluster] = (region(x, y), y)
+        print(f"NOTE {cluster}: {places[cluster][0]}, {clock_of[cluster] or 'no clock'}, {len(cells)} cells around "
+              f"{x:.1f} {y:.1f} um over {width:.1f} x {height:.1f} um, reset from {reset_of.get(cluster, 'nothing')}")
+    tally = defaultdict(int)
+    for cluster, (place, y) in sorted(places.items(), key=lambda item: -item[1][1]):
+        tally[f"{place} {clock_of[cluster] or 'no clock'}"] += 1
+    print(f"NOTE spare clusters of {level} by region and clock: "
+          + ", ".join(f"{key} {count}" for key, count in tally.items()))
+
+    if blocks:
+        channels = []
+        for west, (wx0, wy0, wx1, wy1) in blocks:
+            for east, (ex0, ey0, ex1, ey1) in blocks:
+                if 0 < ex0 - wx1 < SPARE_CHANNEL_MAX and min(wy1, ey1) > max(wy0, ey0):
+                    channels.append((f"{west}-{east}", (wx1, max(wy0, ey0), ex0, min(wy1, ey1))))
+        cluster_of = {name: cluster for cluster, cells in clusters.items() for name in cells.values()}
+        inside = defaultdict(int)
+        for name, (x0, y0, x1, y1) in boxes.items():
+            for label, (cx0, cy0, cx1, cy1) in channels:
+                if x0 < cx1 - 0.001 and x1 > cx0 + 0.001 and y0 < cy1 - 0.001 and y1 > cy0 + 0.001:
+                    inside[(cluster_of.get(name, name), label)] += 1
+                    break
+        judge("spare channels", [f"{cluster} has {count} cells in {label}"
+                                 for (cluster, label), count in sorted(inside.items())],
+              f"no spare cell in the {len(channels)} channels under {SPARE_CHANNEL_MAX:.0f} um between hard blocks")
+
+    # Counts
+    want = sum(expected.values())
+    verdict(len(clusters) == want, "spare clusters", f"{len(clusters)}, want {want}")
+    if len(expected) > 1:
+        for name, want in expected.items():
+            have = sum(1 for source in clock_of.values() if source == name)
+            verdict(have == want, f"spare clusters on {name}", f"{have}, want {want}")
+    spare_area = sum(sizes[components[name][0]][0] * sizes[components[name][0]][1] for name in boxes)
+    total = sum(1 for master, *_ in components.values()
+                if master.startswith(("sky130_fd_sc_hd__", "sky130_ef_sc_hd__"))
+                and not re.search(r"__(fill|decap|tap)", master))
+    print(f"NOTE spare cells: {len(spares)}, {spare_area:.1f} um2")
+    print(f"NOTE cells: {total} with spares, {total - len(spares)} without (fill, decap and tap cells not counted)")
+    if utilization:
+        cell_area, core_area = utilization
+        print(f"NOTE lane utilization without spares: {100.0 * (cell_area - spare_area) / core_area:.1f}%, "
+              f"{100.0 * cell_area / core_area:.1f}% with them")
 
 
 def check_lane(design, setup):
-    sizes = read_lef_sizes(CELL_LEFS)
+    library = read_lef(CELL_LEFS)
+    sizes = library[0]
     cell_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in design["components"].values() if c[0] in sizes
                     and "__fill" not in c[0] and "__decap" not in c[0])
     core_area = sum((x1 - x0) * 2.72 for x0, _, x1 in design["rows"])
@@ -377,24 +717,32 @@ def check_lane(design, setup):
         heights = [mean_y(bus, 64, 95), mean_y(bus, 32, 63), mean_y(bus, 0, 31)]
         verdict(heights == sorted(heights), f"{bus} order", " < ".join(f"{h:.0f}" for h in heights))
 
-    sram_height = read_lef_sizes([args.sram_lef])[SRAM][1]
+    sram_height = read_lef([args.sram_lef])[0][SRAM][1]
     pitch = math.ceil((sram_height + STACK_CHANNEL_MIN) / STACK_GRID) * STACK_GRID
     check_pin_plan(design, plan_file, {"macro": sram_height, "pitch": pitch})
 
     check_layers(design, setup)
-    check_scan(design)
+    scan_enabled = check_scan(design)
+
+    # Spares by thirds of the core height
+    bottom = min(y for _, y, _ in design["rows"])
+    third = (max(y for _, y, _ in design["rows"]) + 2.72 - bottom) / 3
+
+    def region(x, y):
+        return "south" if y < bottom + third else "middle" if y < bottom + 2 * third else "north"
+    check_spares(design, library, scan_enabled, region, utilization=(cell_area, core_area))
 
 
 def check_top(design, setup):
-    sizes = read_lef_sizes(CELL_LEFS)
+    sizes, _ = read_lef(CELL_LEFS)
     components = design["components"]
     lanes = {}
     for index in range(4):
         master, x, y, orient = components.get(f"u_lane{index}", (None, None, None, None))
         verdict(master == "lpa_lane" and x is not None, f"u_lane{index}", f"{master} at {x}, {y} {orient}")
         lanes[index] = (x, y, orient)
-    lane_width, lane_height = read_lef_sizes([args.lane_lef])["lpa_lane"]
-    sram_width, sram_height = read_lef_sizes([args.sram_lef])[SRAM]
+    lane_width, lane_height = read_lef([args.lane_lef])[0]["lpa_lane"]
+    sram_width, sram_height = read_lef([args.sram_lef])[0][SRAM]
 
     # Lanes 1 and 3 mirrored, so that every memory edge faces its own stack
     for index, (x, y, orient) in lanes.items():
@@ -477,7 +825,33 @@ def check_top(design, setup):
 
     check_pin_plan(design, plan_file, {}, lane_pins, (lane_width, lane_height))
     check_layers(design, setup)
-    check_scan(design)
+    scan_enabled = check_scan(design)
+
+    # Spares by band, column and the channels between columns; a stack's three macros make one column
+    hard = [(name.replace("\\", "").replace(".u_sram.u_macro", ""), (x, y, x + sram_width, y + sram_height))
+            for stack in macros.values() for name, x, y, _ in stack]
+    hard += [(f"u_lane{index}", (x, y, x + lane_width, y + lane_height)) for index, (x, y, _) in lanes.items()]
+    spans = defaultdict(list)
+    for name, box in hard:
+        spans[name.split(".")[0]] += [box[0], box[2]]
+    columns = sorted((min(xs), max(xs), name) for name, xs in spans.items())
+    south = min(box[1] for name, box in hard if name.startswith("u_lane"))
+    north = max(box[3] for name, box in hard if name.startswith("u_lane"))
+
+    def region(x, y):
+        if y >= north:
+            return "north band"
+        if y <= south:
+            return "south band"
+        west = [name for x0, x1, name in columns if x1 < x]
+        east = [name for x0, x1, name in columns if x0 > x]
+        if len(west) + len(east) < len(columns):
+            return next(f"{name} column" for x0, x1, name in columns if x0 <= x <= x1)
+        if not west or not east:
+            return "west edge" if not west else "east edge"
+        return f"channel {west[-1]}-{east[0]}"
+    library = read_lef(CELL_LEFS + [args.lane_lef, args.sram_lef])
+    check_spares(design, library, scan_enabled, region, hard)
 
 
 parser = argparse.ArgumentParser(description=__doc__)
@@ -492,6 +866,8 @@ placed = read_def(args.def_file)
 setup_file = args.setup or f"flow/{placed['name']}/setup.tcl"
 plan_file = args.plan or f"flow/{placed['name']}/pin_plan.txt"
 print(f"{placed['name']}: {args.def_file}, die {placed['die'][2]:.2f} x {placed['die'][3]:.2f} um")
+verdict(not placed["unread"], "DEF read", f"{len(placed['components'])} components and {len(placed['nets'])} nets"
+        if not placed["unread"] else f"{len(placed['unread'])} statements not read, such as {placed['unread'][0]}")
 if placed["name"] == "lpa_lane":
     check_lane(placed, setup_file)
 elif placed["name"] == "lpa_top":

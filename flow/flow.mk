@@ -174,15 +174,17 @@ TOP_CHECK_VIEWS := --sram-lef $(TOP_VIEWS)/$(SRAM).lef --lane-lef $(LANE_ABSTRAC
 build/lpa_lane/pnr/floorplan.inputs: flow/lpa_lane/pin_plan.txt
 build/lpa_top/pnr/floorplan.inputs: flow/lpa_top/pin_plan.txt
 
-.PHONY: floorplan-check floorplan-check-selftest floorplan-pins-selftest
-floorplan-check: build/lpa_lane/pnr/place.odb build/lpa_top/pnr/place.odb build/lpa_lane/pnr/final.def
+.PHONY: floorplan-check floorplan-check-selftest floorplan-pins-selftest floorplan-spares-selftest
+floorplan-check: build/lpa_lane/pnr/place.odb build/lpa_top/pnr/place.odb build/lpa_lane/pnr/final.def \
+	build/lpa_top/pnr/final.def
 	$(PYTHON) flow/check_floorplan.py build/lpa_lane/pnr/place.def
 	$(PYTHON) flow/check_floorplan.py build/lpa_lane/pnr/final.def
 	$(PYTHON) flow/check_floorplan.py build/lpa_top/pnr/place.def $(TOP_CHECK_VIEWS)
+	$(PYTHON) flow/check_floorplan.py build/lpa_top/pnr/final.def $(TOP_CHECK_VIEWS)
 
-# The check must fail on a copy of the top in which one macro of stack 0 is mirrored. The pin self-test runs
-# with it.
-floorplan-check-selftest: build/lpa_top/pnr/place.odb floorplan-pins-selftest
+# The check must fail on a copy of the top in which one macro of stack 0 is mirrored. The pin and spare
+# self-tests run with it.
+floorplan-check-selftest: build/lpa_top/pnr/place.odb floorplan-pins-selftest floorplan-spares-selftest
 	@mkdir -p build/lpa_top/pnr/selftest
 	sed '/^ *- u_stack0\.u_mem_surf\.u_sram\.u_macro $(SRAM) /s/) N ;/) FN ;/' build/lpa_top/pnr/place.def \
 	  > build/lpa_top/pnr/selftest/place.def
@@ -215,5 +217,27 @@ floorplan-pins-selftest: build/lpa_lane/pnr/floorplan.odb build/lpa_top/pnr/floo
 	grep '^FAIL pin clk: north met2 at' build/lpa_lane/pnr/selftest/moved.log
 	grep '^FAIL pin surf_data\[40\]: north met2 at' build/lpa_top/pnr/selftest/moved.log
 
-# Release 1.2 ECO stage of the top
--include flow/eco.mk
+# The check must fail a copy of the routed lane in which one spare gate input is taken off its tie net, and a
+# copy of the placed top in which cluster 00 is moved into the channel between u_lane0 and u_lane1 (15 um west
+# of u_lane1, 600 um above its foot). It must pass the same checks on the unaltered DEFs.
+MOVE_CLUSTER = awk -v cluster=$(1) 'FNR == NR { if ($$1 == "UNITS") scale = $$4; \
+	if ($$1 == "-" && $$2 == "u_lane1") { x = $$7 - 15 * scale; y = $$8 + 600 * scale } next } \
+	$$1 == "-" && index($$2, cluster "_") == 1 && $$5 ~ /^(PLACED|FIXED)$$/ { $$7 = x; $$8 = y } { print }' $(2) $(2)
+
+floorplan-spares-selftest: build/lpa_lane/pnr/final.def build/lpa_top/pnr/place.odb
+	@mkdir -p build/lpa_lane/pnr/selftest build/lpa_top/pnr/selftest
+	sed 's/ *( spare00_inv_0 A )//' build/lpa_lane/pnr/final.def > build/lpa_lane/pnr/selftest/untied.def
+	$(call MOVE_CLUSTER,spare00,build/lpa_top/pnr/place.def) > build/lpa_top/pnr/selftest/channel.def
+	@if $(PYTHON) flow/check_floorplan.py build/lpa_lane/pnr/selftest/untied.def \
+	  > build/lpa_lane/pnr/selftest/untied.log; then \
+	  echo "floorplan check passed a lane DEF with an untied spare input"; exit 1; fi
+	@if $(PYTHON) flow/check_floorplan.py build/lpa_top/pnr/selftest/channel.def $(TOP_CHECK_VIEWS) \
+	  > build/lpa_top/pnr/selftest/channel.log; then \
+	  echo "floorplan check passed a top DEF with a spare cluster in a channel"; exit 1; fi
+	grep '^FAIL spare gate inputs: spare00_inv_0 A on no net' build/lpa_lane/pnr/selftest/untied.log
+	grep '^FAIL spare channels: spare00 has [0-9]* cells in u_lane0-u_lane1' build/lpa_top/pnr/selftest/channel.log
+	$(PYTHON) flow/check_floorplan.py build/lpa_lane/pnr/final.def > build/lpa_lane/pnr/selftest/spares.log || true
+	$(PYTHON) flow/check_floorplan.py build/lpa_top/pnr/place.def $(TOP_CHECK_VIEWS) \
+	  > build/lpa_top/pnr/selftest/spares.log || true
+	grep '^PASS spare gate inputs' build/lpa_lane/pnr/selftest/spares.log
+	grep '^PASS spare channels' build/lpa_top/pnr/selftest/spares.log

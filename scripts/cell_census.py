@@ -7,7 +7,7 @@ import re
 import sys
 
 # Classes in table order, then the cells counted outside the total
-CLASSES = ["logic", "flops", "clock tree", "hold buffers", "repair buffers", "port and pin buffers", "diodes"]
+CLASSES = ["logic", "flops", "clock tree", "hold buffers", "repair buffers", "port and pin buffers", "diodes", "spares"]
 PHYSICAL = ["fill", "decap", "tap"]
 
 KIT = "sky130_fd_sc_hd__"
@@ -84,6 +84,12 @@ def classify(name, master, partitions):
         if master.startswith("sky130_sram_"):
             return "macros", f"SRAM {master}"
         raise CensusError(f"{name}: master {master} is neither a kit cell, an SRAM nor a level given")
+
+    # Spare clusters (spareNN_*), their tie cells included
+    if re.fullmatch(r"spare\d+_\w+", name):
+        if kind not in ("gate", "buffer", "sequential"):
+            raise CensusError(f"{name}: spare with master {master}, not a gate, buffer or flop")
+        return "spares", "spare cells (spare*)"
 
     # Ties are split per load by the tie repair, which names each copy after the cell that it first fed
     if master == KIT + "conb_1":

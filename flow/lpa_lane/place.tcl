@@ -7,6 +7,14 @@ set_placement_padding -masters $npc_masters -left 1 -right 1
 # Global placement
 global_placement -timing_driven -routability_driven -density 0.66
 
+# Spare cells, about 1% of the lane's cell area, where the placer has put the logic: denser along the merge and
+# resolve pipeline, where the clusters past one a bin of the grid go. The flops go on the lane's clock ahead
+# of the tree, and the stitcher takes them into the chains.
+source flow/common/spares.tcl
+set spare_places [spares_grid_places 16 2 5 {u_merge. u_resolve.} {}]
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+spares_make $spare_places [lrepeat 16 $clock_net] scan_en
+
 # Scan chains are stitched by location once the cells have places
 if {[file exists flow/lpa_lane/stitch.tcl]} {
   source flow/lpa_lane/stitch.tcl

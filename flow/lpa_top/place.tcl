@@ -9,6 +9,22 @@ set_placement_padding -masters $npc_masters -left 1 -right 1
 # or pin that it serves instead of spreading it over the bands.
 global_placement -timing_driven -routability_driven -density 0.45
 
+# Spare cells, about 1% of the top's cell area. Eighteen stand on a grid where the placer has put the logic,
+# denser near the distributor, sequencer and output store, registers and bridge, where the clusters past one a
+# bin of the grid go. Logic within 20 um of a channel between a lane and its pair or its stack, and logic that
+# global placement left on a lane or macro, does not count, so no cluster lands there. Two more stand beside
+# the AHB-Lite slave and the fabric half of the register bridge with their flops on the fabric clock. The flops
+# go on the root nets of their clocks ahead of the tree, and the stitcher takes them into the chains.
+source flow/common/spares.tcl
+set block [ord::get_db_block]
+set clk_root [[[$block findInst u_clk_mux.u_cell] findITerm X] getNet]
+set hclk_root [[[$block findInst u_hclk_mux.u_cell] findITerm X] getNet]
+set spare_places [spares_grid_places 18 6 3 {u_distributor. u_sequencer. u_regs. u_reg_bridge. u_ahb_slave.} \
+  [concat [spares_channels 100 20] [spares_blocks 10]]]
+lappend spare_places {*}[spares_center_of u_ahb_slave.] "beside the AHB-Lite slave"
+lappend spare_places {*}[spares_center_of u_reg_bridge. $hclk_root] "beside the bridge's fabric half"
+spares_make $spare_places [concat [lrepeat 18 $clk_root] [list $hclk_root $hclk_root]] scan_en
+
 # Scan chains are stitched by location once the cells have places
 if {[file exists flow/lpa_top/stitch.tcl]} {
   source flow/lpa_top/stitch.tcl
