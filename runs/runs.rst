@@ -82,6 +82,16 @@ E26    top    c72aab2+    route, stopped                                        
 E27    top    4383efc     tiles           +0.06    0.00      +0.04   0         0                 eco
 ES10   top    4383efc     sign-off FAIL   +0.061   0.00      +0.038  0         0      282,009    eco
 R5     both   01bc1f6     sign-off PASS   +0.061   0.00      +0.038  0         0      282,009    release
+L10    lane   30bfda7     antenna         +0.07    0.00      +0.05   0         0                 spares
+T23    top    30bfda7     antenna         +0.13    0.00      +0.05   0         0                 spares
+L11    lane   860ba02+    sign-off        +0.402   0.00      +0.064  0         0      236,587    spares
+T24    top    860ba02+    global route    n/a      n/a       n/a     2         n/a               spares
+L12    lane   860ba02+    antenna         +0.17    0.00      +0.05   0         0                 spares
+T25    top    860ba02+    antenna         +0.47    0.00      +0.04   0         0                 spares
+T26    top    860ba02+    placement       n/a      n/a       n/a     n/a       n/a               spares
+L13    lane   c032c29     sign-off        +0.369   0.00      +0.008  0         0      237,650    spares
+T27    top    c032c29     antenna         +0.52    0.00      +0.05   0         0                 spares
+TS10   top    c032c29     sign-off        +0.523   0.00      +0.052  0         0      282,637    spares
 =====  =====  ==========  ==============  =======  ========  ======  ========  =====  =========  ===============
 
 T10 and TS0 used the working tree's flow of 05:04 on a netlist that a clean build does not give, and
@@ -115,3 +125,11 @@ L5, L6, TS2, R1 and R2 give sign-off's slacks (R1's and R2's the top's, from the
 figures at its last stage with its extraction. The lane of L6 was rebuilt byte
 for byte by the flow of 336eeae, which changed only the scan stitcher that both
 levels share.
+
+L10 to L13 and T23 to T27 are runs of release 1.3's base, with the tile drop
+unit in the RTL, and give the flow's own figures at its last stage; L11, L13
+and TS10 are sign-off runs, which failed only their record of release 1.1's
+figures (and TS10 the lane's verdict that it caused). L10 and T23 have no
+spares. T24 stopped at global route, and T26 ran only the top's placement to
+judge the spare rule of c032c29. ``860ba02+`` marks the working tree on the
+way to c032c29. The runs' record is ``spares``.

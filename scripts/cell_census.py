@@ -41,6 +41,7 @@ INSERTED = [
     (r"u_stack\d+_u_mem_\w+_(clk[01]_leaf|clk[01]_middle|root)\d*", "clock tree", "SRAM clock taps (u_stack*_root, *_leaf, *_middle)", "buffer"),
     (r"scan_lockup_\w+", "flops", "scan lockups (scan_lockup_*)", "sequential"),
     (r"antbuf\d+", "repair buffers", "router antenna repair, buffers (antbuf*)", "buffer"),
+    (r"antload\d+", "repair buffers", "router antenna repair, gate loads with the output open (antload*)", "buffer"),
     (r"antenna_buffer\d*", "repair buffers", "antenna stage, buffers (antenna_buffer*)", "buffer"),
     (r"ANTENNA_\d+", "diodes", "router antenna repair (ANTENNA_*)", "diode"),
     (r"antenna_diode_\d+_\d+", "diodes", "antenna stage, rounds before the last (antenna_diode_R_*)", "diode"),
