@@ -19,12 +19,14 @@ help:
 -include checks/checks.mk
 
 # CI: each check runs even if an earlier one failed, and the summary line counts them
-CI_CHECKS ?= model-test cases-check bench-signoff synth-lane synth-top equiv-lane equiv-top \
+# bench-signoff runs beside the rest, since it shares nothing with the layout flow
+CI_SIDE ?= bench-signoff
+CI_CHECKS ?= model-test cases-check synth-lane synth-top equiv-lane equiv-top \
 	place-lane place-top final-lane final-top equiv-route-lane equiv-route-top equiv-route-selftest flow-gate early floorplan-check floorplan-check-selftest bist-fault xcheck xcheck-bad init-bad \
 	scan-check scan-check-selftest scan-shift scan-shift-selftest flow-gate-selftest
 
 test ci:
-	$(PYTHON) scripts/run_checks.py $(CI_CHECKS)
+	$(PYTHON) scripts/run_checks.py $(addprefix --side ,$(CI_SIDE)) $(CI_CHECKS)
 
 lock:
 	signoff lock
