@@ -230,3 +230,8 @@ Release 1.2's bench is the patched testbench of ``eco/tb.patch``, with two more
 runs, ``tile_drops`` and ``tile_drops_saturate``, on the patched RTL. On the
 ECO'd top's configuration the mutants are 28 of 30 and 19 of 20, and the lines
 and branches 99.3% and 99.1% (ES6).
+
+From release 1.3 the patch is part of ``tb/`` and the two runs are in the main
+bench on the RTL with the tile drop unit. On the sign-off runs of release
+1.3 the top's mutants are 28 of 30 and 19 of 20, its lines and branches 99.3%
+and 99.1% (TS10), and the lane's mutants 28 of 30 and 19 of 20 (L13).
