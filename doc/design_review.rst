@@ -20,8 +20,14 @@ items, every resolve width, the queues, the store, reset, MBIST and INIT. The
 ER rows come from a review of release 1.2's change, the tile drop registers added
 to the routed top as an ECO, by a reviewer who had no part in it and was given
 the statement of work, the plan's section on the change, and the interface
-specification and RTL of release 1.1 for its claims. A row marked open is listed
-among the pending items.
+specification and RTL of release 1.1 for its claims. The SP rows come from a
+review of the plan for release 1.3, the next base with spare cells, by a
+reviewer who had no part in it and read the statement of work, the whole plan
+and the project's RTL, flow and checks for its claims. It recomputed the
+cluster area from the kit's LEF and found no failing case in the outlines or
+the chain balance. From release 1.3 the ER rows' function is part of the base;
+ER-2 and ER-3 concerned the ECO stage of releases 1.2 and 1.2.1, which builds
+from their commits. A row marked open is listed among the pending items.
 
 =====  ==============================================  ========  ==========================================  ==============================
 ID     Failing case                                    Severity  Fix, or reason for none                     Covered by
@@ -163,4 +169,31 @@ ER-4   The plan's list of checks to run again left     low       Both run on the
        out the four-state reset check, with some 144
        more reset flops, and the floorplan check of
        the placed top.
+SP-1   The commonest register at both levels has no    medium    Each cluster has one flop without reset     the floorplan check's spare
+       reset, so every spare flop would have been                (sdfxtp_1) and one with an asynchronous     figures by type and reset
+       one. A fix that adds a valid bit beside flops             reset (sdfrtp_1) on its domain's reset      (release run R6)
+       reset by rst_n could only clear it through its            net.
+       data input at the next edge, against the
+       asynchronous reset, and its equivalence check
+       against the patched RTL would fail.
+SP-2   No spare flop served hclk. A register added in  medium    Two of the top's clusters stand beside the  the scan check and shift
+       the AHB-Lite slave or the bridge's fabric half            AHB-Lite slave and the bridge's fabric      simulation through every
+       would make an unlisted crossing on the main               half, with their flops on the hclk tree     chain, and the floorplan
+       tree, or break the chains' lockup rule on the             and in the hclk pieces of the chains.       check's spare figures by clock
+       fabric tree.                                                                                          (R6)
+SP-3   Every lane output is in use and the lane's      low       None in release 1.3, because the pin order  none; a documented limit
+       pins are as delivered, so a fix that needs a              was delivered at RTL freeze. The
+       new signal between a lane and the top cannot              specification and the integration notes
+       be made in metal.                                         say that a metal-only fix stays within one
+                                                                 level's pins.
+SP-4   The held-route session, pin access model and    low       The whole ECO stage leaves the main branch  CI and make signoff on the
+       splice are called only by the ECO stage on                and builds from the release 1.2.1 commit.   main branch (R6), which no
+       release 1.1's database, so they would be dead             The next metal-only change brings the held  longer name the ECO stage
+       on the main branch, and the pin access model              route back in a form that never moves a
+       moves placed cells, which a metal-only change             placed cell.
+       may not do.
+SP-5   The requirements ask that every cell serve the  low       The specification gives the spares' reason  the floorplan check's spare
+       function, and about 1,300 spare cells would               (fixes in metal under the ECO rules),       figures and the README's cell
+       serve none with no reason given.                          count and mix, and cells are counted with   row
+                                                                 and without them.
 =====  ==============================================  ========  ==========================================  ==============================

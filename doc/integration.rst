@@ -8,29 +8,35 @@ sky130_fd_sc_hd cells for a main clock of 104 MHz. It holds the lane partition
 The chip sees only ``lpa_top``. The lane's views are delivered as well, because
 the block's timing and static drop are judged flat across both levels.
 
-These notes describe release 1.2.1, which is release 1.1 with the tile drop
-registers added to the routed top, as in release 1.2, and the ECO's nets routed
-with release 1.1's wires held (section Releases 1.2 and 1.2.1). Its figures are
-given there; the rest of these notes are release 1.1's, which release 1.2.1
-keeps unless that section says otherwise.
+These notes describe release 1.3, which, like release 1.1, is a base built from
+RTL at both levels. It takes in the tile drop registers that releases 1.2 and
+1.2.1 added to release 1.1's routed top, and both levels now carry spare cells,
+so that a fault found after tape-out can be fixed in metal alone (sections
+Release 1.3 and Spare cells). The earlier releases build from their own commits,
+1.0 from 07e3ed9, 1.1 from 970f46a, 1.2 from 0e614dd and 1.2.1 from 01bc1f6. The
+ECO stage of releases 1.2 and 1.2.1 is not on the main branch.
 
-In release 1.1 both levels passed their whole sign-off run,
-the lane in run L8 and the top in run TS9, and the project's checks across both
-levels pass on those runs' netlists and parasitics. The release run R2, one
-``make signoff`` from a clean clone of release 1.1's commit, passed the same
-way and gave the same figures. Each figure names the run that made it. A
-figure of an earlier run (L6, TS2, TS1) is given only where the later runs did not
-measure it. Release 1.1 changed the clocking of the registers (clock gating),
-the clock reference of the port budgets, the hand-off constraints and the top's
-timing models, as the sections below give; the outlines, pins and budgets in
-ns are those of release 1.0.
+The lane was laid out and signed off in run L13. The top was laid out in run T27
+and signed off in run TS10. Both sign-off runs passed every check except the
+record of figures, which still held release 1.1's figures and now holds theirs,
+and at the top the check of the lane's verdict, which failed on that record
+alone.
+The project's flat timing, clock tree and SRAM path checks pass on the netlists
+and parasitics of those runs, and the floorplan check, the scan check and the
+scan shift simulation pass on the final layouts of L13 and T27. The release run
+R6, one ``make signoff`` from a clean clone of commit 055e3c5 with the release
+bars, rebuilt the same layouts byte for byte, gave SIGNOFF PASS for both levels
+and passed every project check. Each figure names the run that made it, and release 1.3's figures
+come from L13 and TS10 and from the checks on them. A figure of an earlier run
+is given only where release 1.3 did not measure it, or for comparison. The
+outlines, pins and port budgets in ns are those of release 1.0.
 
-Releases 1.2 and 1.2.1
-======================
+Release 1.3
+===========
 
-Release 1.2 adds four read-only registers to the AHB-Lite map. The interface
-specification gives them in full, in sections Register map, Tile drop counts and
-Requests that meet.
+Release 1.3 has the four read-only registers that release 1.2 added to the
+AHB-Lite map. The interface specification gives them in full, in sections
+Register map, Tile drop counts and Requests that meet.
 
 ==============  ============  ======  ==============================================
 Offset          Name          Access  Content
@@ -41,60 +47,72 @@ Offset          Name          Access  Content
 ==============  ============  ======  ==============================================
 
 Software reads TILE_DROPS0..3 after a tile's ``pix_last`` and then TILE_DROPS0
-again, and takes the four counts where all five reads carry the same number. No
-port, pin, clock, memory, pipeline stage or lane changed, and the outline, pin
-plan, grid, supply feed points and port budgets are release 1.1's.
+again, and takes the four counts where all five reads carry the same number.
 
-The registers were added to release 1.1's routed top as an ECO, so the top's
-views are new and the lane's are release 1.1's. Release 1.2.1 has the same
-function and ports as release 1.2; only the ECO's routing and the repair around
-it differ, and with them the cells added and the figures below. What changed in
-release 1.2.1's top views against release 1.1's:
+Up to release 1.2.1 the registers were an ECO on release 1.1's routed top. In
+release 1.3 they are part of the RTL, as the unit ``lpa_tile_drops`` under
+``lpa_regs`` (``u_regs.u_tile_drops``), and are synthesized, clock-gated, scanned
+and laid out with the rest of the top. Their function is that of releases 1.2
+and 1.2.1. Against releases 1.1 and 1.2.1 the block has changed as follows:
 
-- The netlist gains 570 cells (440 of the new unit ``u_regs.u_tile_drops``, 32
-  OR gates on the register read data, 30 tap and clock buffers, 66 repair
-  buffers and two antenna buffers; release 1.2 had 596). No cell of release 1.1
-  moved, was resized or removed, and the GDS and LEF keep its outline and pins.
-- 651 nets have new wiring: 570 new, 67 whose pins changed, and 14 of release
-  1.1 that the ECO released to the router (four of them the trim delay nets of
-  the drop counters' clock gates). Every other net keeps release 1.1's wires.
-- The 144 new flops are scan flops, nine in each chain, so every chain is nine
-  flops longer: 1,443 or 1,444 flops with the lanes' (1,434 or 1,435 before).
-  The order of the chains' pins is unchanged.
-- The timing models and constraints are written again from the ECO'd top. The
-  mean arrival of ``clk`` at ss moved from 5.767 to 5.788 ns (sign-off, ES6 and
-  ES10), and so did the reference pin of each port budget.
+- Nothing changed at the pins. No port, clock, memory, pipeline stage or lane
+  changed, and the outlines, pin plans, power grid, supply feed points, macro and
+  lane places and port budgets in ns are release 1.1's.
+- Every view of both levels is new: netlists, parasitics, timing models,
+  constraints, GDS and LEF. Each LEF keeps its level's outline and pins. The
+  lane's RTL did not change, but its layout is new because it carries spares.
+- Both levels carry spare cells, 16 clusters in the lane and 20 at the top
+  (section Spare cells). The block has 93,482 cells as placed, fill, decap and
+  tap cells aside, of which 1,344 are spares (92,138 without them). The top has
+  21,610 and each lane 17,968, by the cell census of the final DEFs of T27 and
+  L13.
+- Every scan chain is 1,453 or 1,454 flops long (scan check on T27 and L13),
+  against 1,434 or 1,435 in release 1.1 (R2) and 1,443 or 1,444 in release 1.2.1
+  (R5). The order of the chains' pins is unchanged.
+- The timing models and constraints are written from the new layouts. The mean
+  arrival of ``clk`` at ss moved from 5.767 ns (TS9) and 5.788 ns (ES10) to
+  5.935 ns (TS10), and with it the reference pin of each port budget.
 
-====================================================  ===========  ===========  =============  ==========
-Figure                                                Release 1.1  Release 1.2  Release 1.2.1  Made by
-====================================================  ===========  ===========  =============  ==========
-top setup, every mode at ss (ns)                      +0.092       +0.083       +0.061         sign-off,
-                                                                                               TS9 / ES6 /
-                                                                                               ES10
-top hold, every mode at ff (ns)                       +0.039       +0.037       +0.038         sign-off
-flat ``func`` setup at ss, hold at ff (ns)            +0.230,      +0.224,      +0.058,        flat check
-                                                      +0.039       +0.037       +0.043
-``clk`` insertion at ss, earliest to latest (ns)      5.607 to     5.614 to     5.613 to       clock
-                                                      6.272        6.294        6.291          check
-``clk`` skew at ss, tt, ff (ns)                       0.634,       0.647,       0.646,         clock
-                                                      0.353,       0.360,       0.356,         check
-                                                      0.217        0.220        0.219
-mean arrival of ``clk`` at ss, tt, ff (ns)            5.767,       5.788,       5.788,         sign-off
-                                                      3.148,       3.159,       3.159,
-                                                      2.050        2.056        2.056
-power on the workload at tt (mW)                      185.8        186.2        186.3          sign-off
-static drop at the top, ``VPWR``                      0.63%        0.63%        0.63%          sign-off
-====================================================  ===========  ===========  =============  ==========
+================================================  ===========  =============  ===========  ==========
+Figure                                            Release 1.1  Release 1.2.1  Release 1.3  Made by
+                                                  (TS9, L8)    (ES10)         (TS10, L13)
+================================================  ===========  =============  ===========  ==========
+top setup, every mode at ss (ns)                  +0.092       +0.061         +0.523       sign-off
+top hold, every mode at ff (ns)                   +0.039       +0.038         +0.052       sign-off
+lane setup at ss (ns)                             +0.501       as 1.1         +0.369       sign-off
+lane hold at ff (ns)                              +0.054       as 1.1         +0.008       sign-off
+flat ``func`` setup at ss, hold at ff (ns)        +0.230,      +0.058,        +0.552,      flat check
+                                                  +0.039       +0.043         +0.025
+``clk`` insertion at ss, earliest to latest (ns)  5.607 to     5.613 to       5.716 to     clock
+                                                  6.272        6.291          6.445        check
+``clk`` skew at ss, tt, ff (ns)                   0.634,       0.646,         0.695,       clock
+                                                  0.353,       0.356,         0.368,       check
+                                                  0.217        0.219          0.230
+mean arrival of ``clk`` at ss, tt, ff (ns)        5.767,       5.788,         5.935,       sign-off
+                                                  3.148,       3.159,         3.235,
+                                                  2.050        2.056          2.106
+power of the block on the workload at tt (mW)     185.8        186.3          189.7        sign-off
+power of one lane on the workload at tt (mW)      10.15        as 1.1         10.89        sign-off
+static drop at the top, ``VPWR``                  0.63%        0.63%          0.65%        sign-off
+lane utilization as routed                        59.7%        as 1.1         60.4%        floorplan
+                                                                                           check
+================================================  ===========  =============  ===========  ==========
 
-``make handoff`` on a release 1.2.1 build delivers the ECO'd top's views (from
-``build/lpa_top_eco/`` and its sign-off run ``build/signoff/lpa_top_eco``) with
-the lane's of release 1.1. The file names are those of release 1.1.
+Release 1.2.1 kept release 1.1's lane, so its lane figures are those of L8. The
+worst flat ``func`` setup path at ss, which in release 1.2.1 was the carry chain
+of the tile drop counts, now ends in lane 2's resolve datapath
+(``u_lane2/u_resolve.g_datapath[0].stage3_product[1][31]``). The thinnest margins
+of release 1.3 are given under Limits of the checks.
 
 Hand-off
 ========
 
 ``make handoff`` gathers the views of the last signed-off layout of each level
-into ``build/handoff/`` and rebuilds nothing. In the table ``<corner>`` stands for
+into ``build/handoff/`` and rebuilds nothing. It takes the top's views from
+``build/lpa_top`` and its sign-off run ``build/signoff/lpa_top``, and the lane's
+from ``build/lpa_lane`` and ``build/signoff/lpa_lane``. The file names are those
+of releases 1.1 and 1.2.1. Release 1.2.1's hand-off took the top's views from the
+ECO stage (``build/lpa_top_eco``) instead. In the table ``<corner>`` stands for
 ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
 
 ===============  ==========================================  ==========================================
@@ -189,14 +207,18 @@ given. The hand-off is made on the build of a whole ``make signoff``.
 ==============================  ===============  ===============  ========================
 Worst slack (ns)                ``lpa_lane``     ``lpa_top``      both levels flat
 ==============================  ===============  ===============  ========================
-setup, ``func`` at ss           +0.501 (L8)      +0.092 (TS9)     +0.230 (TS9)
-hold, every mode and corner     +0.054 at ff     +0.039 at ff     +0.039 at ff
-                                (L8)             (TS9)            (TS9)
+setup, ``func`` at ss           +0.369 (L13)     +0.523 (TS10)    +0.552 (TS10)
+hold, every mode and corner     +0.008 at ff     +0.052 at ff     +0.025 at ff
+                                (L13)            (TS10)           (TS10)
 ==============================  ===============  ===============  ========================
 
 The level figures are sign-off's, one mode and corner at a time. The flat figures
 come from the project's flat timing check on the sign-off runs' netlists and
-parasitics.
+parasitics, the top of TS10 with the lanes of L13. The lane's setup figure is the
+recovery check of its ``rst_n`` pin, and its worst setup between registers is
++0.553 ns. Its hold figure is the path from the pin ``scan_in[14]`` to the first
+flop of chain 14 at ff, timed against the lane's own port budgets. Inside the
+block that path is timed flat, where no path has less than +0.025 ns of hold.
 
 Outline
 =======
@@ -233,8 +255,8 @@ The die and the core (the extent of the rows) of each level:
 ============  ================================  ======================================  ===========
 Level         Die (um)                          Core (um)                               Run
 ============  ================================  ======================================  ===========
-``lpa_top``   (0, 0) to (3,478.98, 1,648.32)    (2.76, 2.72) to (3,476.22, 1,645.60)    T22
-``lpa_lane``  (0, 0) to (299.92, 1,379.04)      (2.76, 2.72) to (297.16, 1,376.32)      L8
+``lpa_top``   (0, 0) to (3,478.98, 1,648.32)    (2.76, 2.72) to (3,476.22, 1,645.60)    T27
+``lpa_lane``  (0, 0) to (299.92, 1,379.04)      (2.76, 2.72) to (297.16, 1,376.32)      L13
 ============  ================================  ======================================  ===========
 
 The lane is sized for 60% utilization as routed. Its synthesized cells with
@@ -249,7 +271,10 @@ allowed).
 Release 1.1 keeps both outlines and both pin plans. Clock gating removed few
 cells from the lane (its routed cell area went from 235,971 to 234,877 um2), and
 the routed lane of L8 fills 59.7% of its rows, within the 1.5 points that the
-floorplan check allows, so the outline was not derived again.
+floorplan check allows, so the outline was not derived again. Release 1.3 keeps
+both outlines and pin plans too. The routed lane of L13 fills 60.4% of its rows
+with the spare cells and 59.9% without them (floorplan check), so the outline
+was kept.
 
 Clocks
 ======
@@ -272,62 +297,76 @@ registers at that arrival, and the AHB-Lite master at the mean arrival of
 ``clk`` to every flop and macro clock pin to 6.8 ns, 3.3 ns of it inside a lane
 (3.0 ns up to release 1.0), and the skew to 0.7 ns. In release 1.1 clock gates
 cover nearly every register, and the mean arrival at the top's registers, which
-the neighbours must match, is later than in release 1.0 by the figures below.
+the neighbours must match, is later than in release 1.0. Release 1.3 moved it
+again, as the figures below the table give.
 
 ``hclk`` is asynchronous to ``clk``, and every functional path between the two
 domains passes the register bridge's synchronizers. The ``hclk`` tree is delayed
 at its root to about the mean arrival of the ``clk`` tree, because in scan capture
 ``test_clk`` drives both trees and the paths between them must meet hold. Since
 release 1.1 its pad is matched on ``test_clk`` as well as on the two functional
-clocks, and in ``func`` the mean arrival of ``hclk`` is 0.29 ns after that of
-``clk`` at ss (TS9). ``test_clk`` replaces both
+clocks, and in ``func`` the mean arrival of ``hclk`` is 0.22 ns after that of
+``clk`` at ss (TS10). ``test_clk`` replaces both
 clocks in shift and capture, and is driven at its port by a clock buffer.
 
 =================================================  ===========  ===========  ===========  ==================
 Figure (ns)                                        ss           tt           ff           Made by
 =================================================  ===========  ===========  ===========  ==================
-mean arrival of ``clk`` at the top's registers     5.767        3.148        2.050        sign-off, TS9
+mean arrival of ``clk`` at the top's registers     5.935        3.235        2.106        sign-off, TS10
 (``func``), the reference of the port budgets
-mean arrival of ``hclk`` (``func``)                6.061        3.288        2.183        sign-off, TS9
-mean arrival of ``test_clk`` (``shift``)           6.796        3.723        2.421        sign-off, TS9
-``clk`` port registers, farthest from the mean     0.226        0.141        0.094        sign-off, TS1
-``hclk`` port registers, farthest from the mean    0.087        0.055        0.035        sign-off, TS1
-``clk`` insertion over every flop and macro        5.607 to     3.063 to     2.018 to     clock tree check,
-clock pin, earliest to latest                      6.272        3.433        2.246        TS9
-``clk`` insertion inside a lane, at most           3.047        1.682        1.123        clock tree check,
-                                                                                          TS9
-``clk`` skew over both levels                      0.634        0.353        0.217        clock tree check,
-                                                                                          TS9
-mean arrival of the lane's ``clk`` from its pin    2.788        1.544        1.033        sign-off, L8
+mean arrival of ``hclk`` (``func``)                6.153        3.348        2.226        sign-off, TS10
+mean arrival of ``test_clk`` (``shift``)           6.918        3.769        2.442        sign-off, TS10
+``clk`` port registers, farthest from the mean     0.143        0.119        0.099        sign-off, TS10
+``hclk`` port registers, farthest from the mean    0.092        0.060        0.039        sign-off, TS10
+``clk`` insertion over every flop and macro        5.716 to     3.133 to     2.068 to     clock tree check,
+clock pin, earliest to latest                      6.445        3.520        2.309        TS10
+``clk`` insertion inside a lane, at most           3.220        1.777        1.187        clock tree check,
+                                                                                          TS10
+``clk`` skew over both levels                      0.695        0.368        0.230        clock tree check,
+                                                                                          TS10
+mean arrival of the lane's ``clk`` from its pin    3.008        1.667        1.113        sign-off, L13
 =================================================  ===========  ===========  ===========  ==================
 
-In release 1.0 (TS2) the mean arrival of ``clk`` at the top's registers was
-4.900 ns at ss, 2.684 at tt and 1.746 at ff, so a neighbour clocked to those
-figures must move its port registers by the difference.
+The mean arrival of ``clk`` at the top's registers in earlier releases:
+
+=======  ====  ==========  ==========  ==========
+Release  Run   ss (ns)     tt (ns)     ff (ns)
+=======  ====  ==========  ==========  ==========
+1.0      TS2   4.900       2.684       1.746
+1.1      TS9   5.767       3.148       2.050
+1.2.1    ES10  5.788       3.159       2.056
+=======  ====  ==========  ==========  ==========
+
+A neighbour clocked to the figures of an earlier release must move its port
+registers by the difference.
 
 The clock tree check runs flat across both levels at ss, tt and ff on sign-off's
-parasitics. Its insertion is the late arrival, its skew the spread of arrivals
-midway between early and late. Sign-off's mean arrival is also taken midway
+parasitics, those of TS10 for the top and of L13 for the lanes. Its insertion is
+the late arrival, its skew the spread of arrivals midway between early and late.
+It times ``clk`` in ``mbist``, where the 384 scan shadow registers have no clock,
+so they count only in ``shift``. Sign-off's mean arrival is also taken midway
 between early and late, over the top's own registers, with each lane and macro
-left out as a block. At ss (TS9) the skew runs from ``u_lane1/u_resolve.g_datapath[1].stage3_valid$_DFF_PN0_/CLK`` to ``u_stack0.u_mem_slot0.u_sram.u_macro/clk0``.
+left out as a block. At ss (TS10) the skew
+runs from ``u_lane1/u_resolve.colour_q[4]$_DFF_P_/CLK`` (5.716 ns) to
+``u_stack3.u_mem_surf.u_sram.u_macro/clk1`` (6.445 ns), the latest sink.
 
 In ``shift`` ``test_clk`` drives both trees through their muxes. The clock tree
 check reports them there without a limit. The main tree holds every flop of
-both levels and the 24 macro clock pins (22,865 sinks, with the scan shadow
-registers), and the fabric tree the 100 ``hclk`` flops. A sink is counted to the
-tree whose mux takes its clock away when that mux's arcs are disabled. The
-offset is the fabric tree's mean arrival less the main tree's, with the range
-over any pair of sinks in parentheses.
+both levels and the 24 macro clock pins (23,177 sinks, with the scan shadow
+registers), and the fabric tree the 104 ``hclk`` flops, four of them spares. A
+sink is counted to the tree whose mux takes its clock away when that mux's arcs
+are disabled. The offset is the fabric tree's mean arrival less the main tree's,
+with the range over any pair of sinks in parentheses.
 
 =====================================  ==================  ==================  ==================
-Figure (ns), ``shift``, TS9            ss                  tt                  ff
+Figure (ns), ``shift``, TS10           ss                  tt                  ff
 =====================================  ==================  ==================  ==================
-main tree insertion                    6.691 to 7.428      3.671 to 4.084      2.408 to 2.644
-main tree skew                         0.702               0.394               0.225
-fabric tree insertion                  6.965 to 6.987      3.787 to 3.802      2.506 to 2.516
-fabric tree skew                       0.021               0.014               0.010
-offset of the fabric tree              -0.055 (-0.441 to   -0.067 (-0.283 to   -0.019 (-0.132 to
-                                       +0.283)             +0.125)             +0.103)
+main tree insertion                    6.750 to 7.479      3.698 to 4.085      2.422 to 2.663
+main tree skew                         0.695               0.368               0.230
+fabric tree insertion                  6.998 to 7.010      3.805 to 3.815      2.520 to 2.528
+fabric tree skew                       0.011               0.009               0.008
+offset of the fabric tree              -0.097 (-0.458 to   -0.075 (-0.266 to   -0.013 (-0.137 to
+                                       +0.248)             +0.111)             +0.101)
 =====================================  ==================  ==================  ==================
 
 In release 1.0 the fabric tree ran 0.920 ns ahead of the main tree in ``shift``
@@ -473,19 +512,21 @@ has 2% (36 mV at 1.80 V) and each lane 1% (18 mV).
 =========================  ==========================================  ==========
 Figure                     Value                                       Run
 =========================  ==========================================  ==========
-feed points of the top     746 (372 ``VPWR``, 374 ``VGND``), at the    TS9
+feed points of the top     746 (372 ``VPWR``, 374 ``VGND``), at the    TS10
                            strap ends on the die edges
-drop at the top            ``VPWR`` 0.63% (11.4 mV), ``VGND``          TS9
-                           0.55% (10.0 mV)
-drop in the lane, fed at   ``VPWR`` 0.018% (0.33 mV)                   L8
+drop at the top            ``VPWR`` 0.65% (11.6 mV), ``VGND``          TS10
+                           0.57% (10.2 mV)
+drop in the lane, fed at   ``VPWR`` 0.0305% (0.55 mV)                  L13
 its supply pins
-power of the block         185.8 mW on the workload run at tt, of      TS9
-                           which 40.6 mW in the four lanes, 120.2 mW
+power of the block         189.7 mW on the workload run at tt, of      TS10
+                           which 43.6 mW in the four lanes, 120.2 mW
                            in the twelve macros (48.2 mW from the
                            macros' Liberty and 72 mW added) and
-                           25.0 mW in the top's own cells; 255.7 mW
-                           in release 1.0 (TS2)
-power of one lane          10.15 mW (24.00 mW in release 1.0)          L8
+                           25.9 mW in the top's own cells. The block
+                           took 185.8 mW in release 1.1 (TS9) and
+                           255.7 mW in release 1.0 (TS2).
+power of one lane          10.89 mW, against 10.15 mW in release 1.1   L13
+                           (L8) and 24.00 mW in release 1.0
 =========================  ==========================================  ==========
 
 The macros are uncharacterized, so sign-off adds an estimate of 6 mW to what each
@@ -507,13 +548,15 @@ run of top flops.
 Chains         Flops    At the     In the four  Lockup   Run
                         top        lanes        latches
 =============  =======  =========  ===========  =======  ====
-0 to 11        1,434    338        1,096        6        T14
-12             1,434    342        1,092        6        T14
-13 to 15       1,433    341        1,092        6        T14
+0 to 8         1,454    350        1,104        6        T27
+9 to 12        1,453    349        1,104        6        T27
+13 to 15       1,453    353        1,100        6        T27
 =============  =======  =========  ===========  =======  ====
 
-The figures come from the scan check on the final layouts of T14 and L6, and the
-scan shift simulation shifted a pattern through every chain of those layouts. A
+The figures come from the scan check on the final layouts of T27 and L13, and the
+scan shift simulation shifted a pattern through every chain of those layouts.
+Each lane holds 4,413 scan flops, 276 in each of chains 0 to 12 and 275 in each
+of chains 13 to 15, and the top 5,605, the spare flops of both levels included. A
 lockup latch (``scan_lockup_*``), open while its launching clock is low, sits at
 every hop between clock trees: from the ``hclk`` flops to the ``clk`` flops, in
 front of lane 0 and at the end of each lane's part of the chain. The latches add
@@ -552,7 +595,113 @@ STATUS.BIST_FAIL. BIST_DONE, BIST_FAIL and BIST_RESULT clear when a run starts.
 After a run the block goes through INIT to SURFACE, so the macros' contents are
 lost. The testbench measured 5,344 ``clk`` cycles for a run, from the fall of
 ``bist_done`` (or the ``bist_start`` edge) to its rise, against 8,000 allowed (the
-bench of TS2; 5,343 in B1, before the reset retiming stage). The INIT that follows is not counted.
+bench of TS10 and of TS2, and 5,343 in B1, before the reset retiming stage). The
+INIT that follows is not counted.
+
+Spare cells
+===========
+
+Both levels carry clusters of spare cells, so that a fault found after tape-out
+can be fixed by a change to metal and vias alone. The design specification,
+section Spare cells, gives their reason and mix. The spares serve no function of
+the present design, and cell counts are given with and without them.
+
+Every cluster holds the same 16 cells, named after the cluster's number ``NN``:
+
+============================  ============  =====
+Instances                     Cell          Count
+============================  ============  =====
+``spareNN_tie``               ``conb_1``    1
+``spareNN_inv_0``, ``_1``     ``inv_1``     2
+``spareNN_nand2_0``, ``_1``   ``nand2_1``   2
+``spareNN_nor2_0``, ``_1``    ``nor2_1``    2
+``spareNN_and2_0``            ``and2_1``    1
+``spareNN_or2_0``             ``or2_1``     1
+``spareNN_xor2_0``            ``xor2_1``    1
+``spareNN_mux2_0``            ``mux2_1``    1
+``spareNN_aoi21_0``           ``a21oi_1``   1
+``spareNN_oai21_0``           ``o21ai_1``   1
+``spareNN_buf_0``             ``buf_4``     1
+``spareNN_flop``              ``sdfxtp_1``  1
+``spareNN_flop_reset``        ``sdfrtp_1``  1
+============================  ============  =====
+
+The tie cell drives the cluster's tie net ``spareNN_tie_lo`` from ``LO``, and its
+``HI`` output is open. Every gate input and the ``D`` pin of both flops are on
+the tie net, and every gate output is open. The gates, the tie cell and the tie
+net are dont_touch, so repair and the tree builder left them as they were made.
+The flops are ordinary scan flops on ungated leaves of their clock tree, with
+``SCE`` on ``scan_en`` and ``SCD`` and ``Q`` in a scan chain, and the reset flop
+has ``RESET_B`` on a branch of its domain's reset tree. The flops are not
+dont_touch, and repair resized one of them at the top, ``spare06_flop_reset``,
+to ``sdfrtp_2``.
+
+A cluster takes about 134 um2, so the spares take 2,142 um2 in each lane and
+2,679 um2 at the top (floorplan check on L13 and T27).
+
+Places
+------
+
+The clusters stand where the placer put the logic, with more of them near the
+logic that a fix is likeliest to touch: the merge and resolve pipeline in the
+lane, and the distributor, sequencer, registers and bridge at the top. No
+cluster stands in a channel under 100 um wide between two hard blocks side by
+side.
+
+============  ==================================  ========  ========  ========================
+Level         Region                              Clock     Clusters  Reset of the reset flop
+============  ==================================  ========  ========  ========================
+``lpa_lane``  north third of the core             ``clk``   4         ``rst_n``
+``lpa_lane``  middle third                        ``clk``   7         ``rst_n``
+``lpa_lane``  south third                         ``clk``   5         ``rst_n``
+``lpa_top``   north band                          ``clk``   6         tree of ``u_rst_core``
+``lpa_top``   north band, beside the AHB-Lite     ``hclk``  2         ``u_hrst_sync``
+              slave and the bridge's fabric half
+``lpa_top``   south band                          ``clk``   8         tree of ``u_rst_core``
+``lpa_top``   column of a stack, one in each      ``clk``   4         tree of ``u_rst_core``
+============  ==================================  ========  ========  ========================
+
+The lane's clusters are ``spare00`` to ``spare15`` and the top's ``spare00`` to
+``spare19``, of which ``spare18`` and ``spare19`` are the ``hclk`` clusters. The
+floorplan check (``make floorplan-check``) lists every cluster of a level's final
+DEF with its region, clock, centre and extent in the level's own coordinates and
+the net that resets its reset flop, for example::
+
+    NOTE spare18: north band, hclk, 16 cells around 3324.1 1583.4 um over 35.4 x 8.2 um, reset from _07773_ (_14200_ X, mux2_1)
+
+Here ``_07773_`` is the output of ``u_hrst_sync`` after its ``test_mode`` bypass.
+
+Taking up a spare
+-----------------
+
+A fix takes a cluster near the logic that it changes and in that logic's clock
+domain, and it changes only wires and vias:
+
+- Each input of a spare gate that the fix uses is cut from the tie net and
+  joined to the net that the fix needs. The tie cell's ``HI`` output can give
+  an input a high level.
+- The gate's output is joined to the pin of the load that the fix changes, and
+  that pin is cut from its old net.
+- For a flop only ``D`` and ``Q`` are rewired. ``D`` is cut from the tie net and
+  joined to the new data, and ``Q`` is joined to the new loads while it keeps
+  driving the next flop of its chain. ``CLK``, ``RESET_B``, ``SCE`` and ``SCD``
+  stay as they are, so the new register is clocked, reset and scanned like its
+  neighbours.
+
+The only nets cut are the tie net at the pins taken and the old net at each
+changed load. No cell is added, moved, resized or removed, so the tie cell and
+every unused spare stay where they are. For example, to gate a load's input
+with a new term, a fix takes ``spareNN_and2_0``, cuts ``A`` and ``B`` from
+``spareNN_tie_lo``, joins ``A`` to the load's old net and ``B`` to the term,
+joins ``X`` to the load's pin, and cuts that pin from the old net.
+
+A metal-only fix stays within one level's pins. Every lane output is in use and
+the lane's pins are as delivered, so a new signal between a lane and the top
+needs a new base. A fix in the lane changes the lane's layout, and with it all
+four lanes of the block. A fix in the ``hclk`` domain, in the AHB-Lite slave or
+the bridge's fabric half, takes one of the two ``hclk`` clusters. Their flops are
+on the ``hclk`` tree and in the ``hclk`` part of chains 6 and 9, so the fix needs
+no new crossing between the clock domains and no new lockup latch.
 
 Limits of the checks
 ====================
@@ -568,25 +717,45 @@ Limits of the checks
   0.04 ns, the end of its characterized table, and no driver meets that at ss. The
   240 pins are listed in the sign-off configuration with their measured slew, and
   sign-off holds them, like every other pin, to the kit's 1.5 ns. The project's
-  SRAM path check holds them to 0.05 ns at ss and 0.04 ns at ff. In TS9 the worst
-  was 0.049 ns at ss (0.049 ns in TS2, 0.026 ns at ff, 0.032 ns at tt in TS1).
+  SRAM path check holds them to 0.05 ns at ss and 0.04 ns at ff. On the views of
+  TS10 the worst was 0.049 ns at ss and 0.026 ns at ff in that check, and
+  0.033 ns at tt in sign-off.
 - Macro power, and with it the power and static drop figures, are estimates.
 - No item of the sign-off configuration is pending. The thinnest margins are the
-  insertion at ss (6.272 ns against 6.8 ns), the flat hold at ff (+0.039 ns) and
-  the flat skew at ss (0.634 ns against 0.7 ns), all in TS9. The flow now extracts
-  routed layouts as sign-off does, and its figures equal sign-off's.
+  skew at ss (0.695 ns against 0.7 ns, clock tree check on TS10), the lane's
+  hold at ff (+0.008 ns, L13), the flat hold at ff (+0.025 ns, TS10) and the
+  insertion inside a lane at ss (3.220 ns against 3.3 ns, TS10).
+- The flow extracts routed layouts as sign-off does, and at the top its last
+  stage reads the slacks of TS10 to within 0.01 ns. In the lane it reads
+  +0.17 ns of setup and +0.05 ns of hold, where sign-off reads +0.369 ns and
+  +0.008 ns (L13). The cause of the difference has not been traced.
 - The testbench never runs ``test_mode`` and never toggles ``test_clk``. Shift is
   simulated on the final layouts, capture is only timed.
+- The spare cells have not yet been used in a trial fix, so no metal-only change
+  has been made or checked with them.
 
 RTL freeze
 ==========
 
-The RTL was frozen at commit 89f9a48. One change followed, commit ddd8c95, which
-adds the reset retiming flops ``u_rst_core`` and ``u_rst_lane0`` to
-``u_rst_lane3`` for the reason given in the design specification, section Resets.
-It makes the ``clk`` domain leave reset one edge later than before. Any further
-change needs a reason from a report or a failing test, and is made as an
-ECO once the layout has been handed off.
+The RTL was frozen at commit 89f9a48. Three changes followed, each for the reason
+that the design specification gives in the section named:
+
+=======  ===============================================  ==============
+Release  Change                                           Section
+=======  ===============================================  ==============
+1.0      reset retiming flops ``u_rst_core`` and          Resets
+         ``u_rst_lane0`` to ``u_rst_lane3`` (commit
+         ddd8c95), so the ``clk`` domain leaves reset
+         one edge later than before
+1.1      clock gates on nearly every register             Clock gating
+1.2      tile drop counts, an ECO on release 1.1's        Tile drop
+         routed top, and part of the RTL from release     counts
+         1.3 (commit 30bfda7)
+=======  ===============================================  ==============
+
+Any further change needs a reason from a report or a failing test. Once a base
+has been handed off, a change is made as a metal-only ECO with the spare cells
+where it can be (see Spare cells), and otherwise needs a new base.
 
 The pin order is fixed with the freeze. The lane's outline was re-derived after
 it for 60% utilization as routed, and the top's follows from the lanes, the

@@ -2,6 +2,59 @@
 Releases
 ========
 
+Release 1.3
+===========
+
+Release 1.3 is commit 055e3c5, the base built from RTL at both levels with the
+tile drop counts in the RTL and spare cells at both levels, and the views that
+``make signoff`` and ``make handoff`` build from it (run R6). It is signed
+off: SIGNOFF PASS for ``lpa_lane`` and ``lpa_top`` with the release bars.
+
+Run R6
+------
+
+One ``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of 055e3c5
+with an empty build folder (00:11 to 01:26); the pending list was empty. It
+built both levels from RTL, signed off the lane and the top with the release
+bars, and ran the project's checks; make exited 0. ``make handoff`` and
+``make handoff-selftest`` followed on the same build.
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS lpa_lane: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    PASS  slack        84 of 84 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS lpa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The lock check has nothing to compare in a clean clone, which holds no locked
+copy beside it; ``signoff lock`` in the working checkout passed (2 of 2 locked
+files unchanged). Both layouts are those of the development runs L13 and T27
+byte for byte: SHA-256 prefixes 95adeba6d54b (top DEF), c18b5d103cf0 (top
+GDS), c82efa4cc70b (lane DEF) and d8152204a95b (lane GDS). The figures equal
+those of L13 and TS10: lane setup +0.369 ns and hold +0.008 ns, top setup
++0.523 ns and hold +0.052 ns, power 189.67 mW, top cell area 282,637 um2.
+
+The project's checks passed on the same build: flat timing (``func`` setup
++0.552 ns at ss, hold +0.025 ns at ff), the clock tree at ss, tt and ff (skew
+0.695, 0.368 and 0.230 ns) and in shift, SRAM paths at ss and ff, the
+floorplan check on both levels' placed and final DEFs with the spares (20
+clusters at the top, 16 in the lane, none in a channel, lane utilization
+60.4%), the scan check (16 chains of 1,453 or 1,454 flops, each through all
+four lanes) and the shift simulation through every chain, ``xcheck``, the BIST
+run and the BIST fault test (stuck cells found as flags 7 and 0).
+
+``make handoff`` wrote 83 files and read back every view with no problem
+(``handoff: 83 files at 055e3c5c7c29 (clean), 0 problems``), and the
+self-test failed the read-back of the constraint file that sources another,
+as it must. The CI run of the same flow (commit c032c29, with an empty
+``HOME``) passed 27 of 27 checks in 41 minutes and built the same DEFs.
+
 Release 1.2.1
 =============
 

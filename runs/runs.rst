@@ -92,6 +92,7 @@ T26    top    860ba02+    placement       n/a      n/a       n/a     n/a       n
 L13    lane   c032c29     sign-off        +0.369   0.00      +0.008  0         0      237,650    spares
 T27    top    c032c29     antenna         +0.52    0.00      +0.05   0         0                 spares
 TS10   top    c032c29     sign-off        +0.523   0.00      +0.052  0         0      282,637    spares
+R6     both   055e3c5     sign-off PASS   +0.523   0.00      +0.052  0         0      282,637    release
 =====  =====  ==========  ==============  =======  ========  ======  ========  =====  =========  ===============
 
 T10 and TS0 used the working tree's flow of 05:04 on a netlist that a clean build does not give, and
@@ -132,4 +133,6 @@ and TS10 are sign-off runs, which failed only their record of release 1.1's
 figures (and TS10 the lane's verdict that it caused). L10 and T23 have no
 spares. T24 stopped at global route, and T26 ran only the top's placement to
 judge the spare rule of c032c29. ``860ba02+`` marks the working tree on the
-way to c032c29. The runs' record is ``spares``.
+way to c032c29. The runs' record is ``spares``. R6 is the release run of 1.3,
+from a clean clone, with the top's sign-off figures; its layouts are L13's and
+T27's byte for byte.
