@@ -52,8 +52,9 @@ run and the BIST fault test (stuck cells found as flags 7 and 0).
 ``make handoff`` wrote 83 files and read back every view with no problem
 (``handoff: 83 files at 055e3c5c7c29 (clean), 0 problems``), and the
 self-test failed the read-back of the constraint file that sources another,
-as it must. The CI run of the same flow (commit c032c29, with an empty
-``HOME``) passed 27 of 27 checks in 41 minutes and built the same DEFs.
+as it must. ``.ci/run`` with an empty ``HOME`` passed 27 of 27 checks on
+c032c29 (41 minutes, the same DEFs as L13 and T27) and on ab7d052, which runs
+the testbench's sign-off checks beside the layout flow (28.8 minutes).
 
 Release 1.2.1
 =============

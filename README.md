@@ -112,7 +112,9 @@ Open and weak items:
   0.780 ns of skew, so that claim is wrong (`runs/recovery.rst`).
 - The macros' Liberty charges every clock edge alike, so their 48.2 mW does not
   fall with use, and the macros' clocks are not gated.
-- CI took 41 minutes on this machine against the 30 it aims at (c032c29).
+- CI is close to its 30 minutes: 28.8 minutes on ab7d052, with the testbench's
+  sign-off checks beside the layout flow (41 minutes one after another on
+  c032c29).
 
 ## Building and testing
 
@@ -126,10 +128,9 @@ layout flow of both levels through detailed routing and GDS, the equivalence
 proof of each routed netlist with its own fault test, a gate on the slack, DRC
 and antenna figures of each level's last stage, the early constraint checks,
 the floorplan and scan-chain checks, the scan shift simulation and the
-project's own tests (BIST fault detection, the four-state reset check), release
-1.2's patched sources with their model tests, testbench, coverage, mutants,
-synthesis and equivalence, and
-prints `N passed, N failed`. It takes about 30 minutes.
+project's own tests (BIST fault detection, the four-state reset check), and
+prints `N passed, N failed`. The testbench's sign-off checks run beside the
+layout flow. It took 28.8 minutes on this machine (ab7d052).
 
 `make checks` runs the project's checks across both levels (flat timing,
 clock tree, SRAM paths) on the routed databases, or with `CHECK_STAGE=signoff`
