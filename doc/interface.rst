@@ -135,7 +135,7 @@ A read returns the register as it stood in one ``clk`` cycle of the access, so a
 Register map
 ------------
 
-Palette and counters reset to 0 on ``rst_n``. Other word addresses read 0 and
+Palette, counters and STATUS.DROPPED reset to 0 on ``rst_n``. Other word addresses read 0 and
 ignore writes, with an OKAY response.
 
 ==============  ===========  ======  ===========================================
@@ -143,8 +143,9 @@ Offset          Name         Access  Content
 ==============  ===========  ======  ===========================================
 0x000           CTRL         W       bit 0 BIST_START (1 requests a run), bit 1
                                      DROP_CLEAR (1 clears the four drop
-                                     counters), reads 0
-0x004           STATUS       R       phase and BIST state, below
+                                     counters and STATUS.DROPPED), reads 0
+0x004           STATUS       R       phase, BIST state and drop flag,
+                                     below
 0x008           BIST_RESULT  R       bit 3n+m set when macro m of lane n failed
                                      in the last run (m 0 surface, 1 slot 0,
                                      2 slot 1), cleared when a run starts
@@ -168,6 +169,8 @@ Bits   STATUS field  Meaning
 9      BIST_RUNNING  the test is running
 10     BIST_DONE     the last run finished, cleared when a run starts
 11     BIST_FAIL     a macro failed in the last run, cleared when a run starts
+12     DROPPED       at least one of DROPS0..3 is not 0 (new in release 1.3.1),
+                     below
 =====  ============  ===============================================================
 
 Tile drop counts
@@ -201,6 +204,38 @@ apart (256 cycles at three resolve channels), so a second pass of five reads
 made right after a first that did not agree always agrees. A number that is more than one
 above the last one seen means that tiles were drained in between whose counts
 were not read.
+
+Drop flag
+---------
+
+STATUS.DROPPED is new in release 1.3.1. It reads 1 exactly when at least one of
+DROPS0..3 is not 0, so software can poll STATUS and read the four counters only
+once the flag is set. The flag is set at the edge at which a drop is counted in
+DROPS, so a STATUS read and a DROPS read in the same ``clk`` cycle always agree.
+DROP_CLEAR and ``rst_n`` clear it together with the counters, and a clear wins
+over a drop in the same cycle, as it does for the counters. The counters
+saturate and never wrap, so the flag stays set until the next clear or reset.
+``hresetn``, INIT and a BIST run leave it as they leave the counters.
+
+DROPPED covers every drop since the last clear or reset and says nothing about
+which tile dropped. The next tile's fragments can already be dropping when
+software reads STATUS after a tile's ``pix_last``, so a flag seen then may come
+from either tile. The drops of one tile are read from TILE_DROPS0..3, which are
+unchanged.
+
+==============================================  ==================================
+Case                                            Outcome
+==============================================  ==================================
+first drop of any lane after a clear or reset   DROPPED reads 1 from the cycle in
+                                                which DROPS reads 1
+drop in the cycle a DROP_CLEAR is performed     DROPPED reads 0 afterwards, with
+                                                DROPS
+STATUS read after a tile's ``pix_last`` while   DROPPED may be 1 from the next
+the next tile drops                             tile's drops alone; TILE_DROPS
+                                                tell the tiles apart
+``rst_n`` alone, or with ``hresetn``            0
+``hresetn`` alone, INIT, BIST run               unchanged
+==============================================  ==================================
 
 Lane partition ports
 ====================
