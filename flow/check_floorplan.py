@@ -510,9 +510,12 @@ def check_spares(design, library, scan_enabled, region, blocks=(), utilization=N
     judge("spare mix", faults, f"{len(clusters)} clusters of {len(SPARE_MIX)} cells, each with the whole mix")
 
     # Gates and tie cells
+    # A gate whose output is on a net has been taken up by a fix in metal: every input must then have left the
+    # tie net. The others are judged as spares.
     inputs = []
     outputs = []
     ties = []
+    used = []
     input_count = 0
     output_count = 0
     for cluster, cells in sorted(clusters.items()):
@@ -528,7 +531,25 @@ def check_spares(design, library, scan_enabled, region, blocks=(), utilization=N
                     ties.append(f"{name} LO on {nets.get('LO') or 'no net'}, HI on {nets.get('HI') or 'no net'}")
                 continue
             if kind in SPARE_FLOPS:
-                loads.add((name, "D"))
+                if nets.get("D") == tie_net:
+                    loads.add((name, "D"))
+                elif nets.get("D"):
+                    drives = [entry for entry in design["nets"].get(nets.get("Q"), []) if entry[0] != name]
+                    used.append(f"{name} D on {nets['D']}, Q {nets.get('Q')} to "
+                                + ", ".join(f"{inst} {pin}" for inst, pin in drives))
+                continue
+            driven = [pin for pin, direction in pins.items() if direction == "OUTPUT" and nets.get(pin)]
+            if driven:
+                taken = []
+                for pin, direction in sorted(pins.items()):
+                    if direction == "INPUT":
+                        if nets.get(pin) == tie_net or not nets.get(pin):
+                            inputs.append(f"{name} {pin} of a used spare on {nets.get(pin) or 'no net'}")
+                        taken.append(f"{pin} {nets.get(pin)}")
+                for pin in driven:
+                    drives = [entry for entry in design["nets"].get(nets[pin], []) if entry[0] != name]
+                    taken.append(f"{pin} {nets[pin]} to " + ", ".join(f"{inst} {load}" for inst, load in drives))
+                used.append(f"{name} " + ", ".join(taken))
                 continue
             for pin, direction in sorted(pins.items()):
                 if direction == "INPUT":
@@ -548,10 +569,15 @@ def check_spares(design, library, scan_enabled, region, blocks=(), utilization=N
             diode = re.search(r"__diode_\d+$", components.get(inst, ("",))[0]) and pin == "DIODE"
             if (inst, pin.replace("\\", "")) not in loads and not diode:
                 ties.append(f"{tie_net} also on {inst} {pin}")
+    if used:
+        print(f"NOTE spare cells used by a fix in metal: {len(used)}")
+        for line in used:
+            print(f"NOTE used {line}")
     judge("spare gate inputs", inputs + ([] if input_count else ["no gate inputs"]),
-          f"{input_count} pins, each on its own cluster's tie net")
+          f"{input_count} pins of unused gates, each on its own cluster's tie net"
+          + (f", and every input of the {len(used)} used cells off it" if used else ""))
     judge("spare gate outputs", outputs + ([] if output_count else ["no gate outputs"]),
-          f"{output_count} pins, none on a net")
+          f"{output_count} pins of unused gates, none on a net")
     judge("spare tie cells", ties, f"{len(clusters)} ties, LO on the cluster's tie net and HI open")
 
     # Flops: data, clock, reset and scan
@@ -571,8 +597,8 @@ def check_spares(design, library, scan_enabled, region, blocks=(), utilization=N
             name = cells[kind]
             nets = pins_of[name]
             flops.append(name)
-            if nets.get("D") != f"{cluster}_tie_lo":
-                data.append(f"{name} D on {nets.get('D') or 'no net'}")
+            if not nets.get("D"):
+                data.append(f"{name} D open")
 
             source_kind, source, gates, inverted = trace_back(design, directions, nets.get("CLK"), roots)
             sources.add(source if source_kind == "root" else None)
@@ -603,7 +629,9 @@ def check_spares(design, library, scan_enabled, region, blocks=(), utilization=N
             clock.append(f"{cluster} flops on different clocks")
     if not flops:
         data.append("no spare flops")
-    judge("spare flop data", data, f"{len(flops)} D pins on their clusters' tie nets")
+    taken_flops = sum(1 for line in used if re.match(r"spare\d\d_flop", line))
+    judge("spare flop data", data, f"{len(flops) - taken_flops} D pins on their clusters' tie nets"
+          + (f", {taken_flops} taken by a fix" if taken_flops else ""))
     judge("spare flop clocks", clock,
           f"{len(flops)} flops on {', '.join(sorted(set(filter(None, clock_of.values()))))}, none gated")
     counts = defaultdict(int)
