@@ -24,10 +24,14 @@ help:
 
 # CI: each check runs even if an earlier one failed, and the summary line counts them
 # bench-signoff runs beside the rest, since it shares nothing with the layout flow
-CI_SIDE ?= bench-signoff
+# Release 1.3.1's checks follow release 1.3's: its patched bench beside the flow, then the patched top's
+# synthesis and proof, the ECO stage on the routed top and the proof of its result
+CI_SIDE ?= bench-signoff bench-signoff-eco
 CI_CHECKS ?= model-test cases-check synth-lane synth-top equiv-lane equiv-top \
 	place-lane place-top final-lane final-top equiv-route-lane equiv-route-top equiv-route-selftest flow-gate early floorplan-check floorplan-check-selftest bist-fault xcheck xcheck-bad init-bad \
-	scan-check scan-check-selftest scan-shift scan-shift-selftest flow-gate-selftest
+	scan-check scan-check-selftest scan-shift scan-shift-selftest flow-gate-selftest \
+	model-test-eco synth-top-eco equiv-top-eco eco-top equiv-route-top-eco eco-base-selftest floorplan-check-eco \
+	floorplan-spares-eco-selftest xcheck-eco bist-fault-eco
 
 test ci:
 	$(PYTHON) scripts/run_checks.py $(addprefix --side ,$(CI_SIDE)) $(CI_CHECKS)

@@ -61,7 +61,7 @@ $(ECO_PNR)/patched.def: $(ECO_PNR)/edit.inputs
 	@grep '^edit:' $(ECO_PNR)/edit.log
 
 # Held route of the changed nets
-$(ECO_PNR)/route.inputs: $(ECO_PNR)/patched.def flow/eco/held_route.tcl $(ECO_SESSION_INPUTS) FORCE
+$(ECO_PNR)/route.inputs: $(ECO_PNR)/patched.def flow/eco/held_route.tcl $(ECO_SESSION_INPUTS) $(call flow_hooks,held_route) FORCE
 	$(hash_inputs)
 
 $(ECO_PNR)/routed.def: $(ECO_PNR)/route.inputs

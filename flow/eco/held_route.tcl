@@ -303,6 +303,10 @@ foreach net $clock_nets {
 puts "held route: [llength $clock_nets] clock nets held, [llength $keep_out] keep-out boxes beside them"
 
 # Route on met1 to met3
+# The router's own antenna cure may add diodes or gates, which a change in metal may not; a hook of the
+# installed router can hold the cure to metal alone
+set held_route_options {}
+run_hook held_route
 set_routing_layers -signal met1-met3 -clock met1-met3
 set cells [llength [$block getInsts]]
 route_reserve
@@ -339,11 +343,11 @@ proc violations_left {} {
   }
   return $left
 }
-detailed_route -bottom_routing_layer met1 -top_routing_layer met3 -bridge_antennas -output_drc $::env(HELD_DRC)
+detailed_route -bottom_routing_layer met1 -top_routing_layer met3 {*}$held_route_options -output_drc $::env(HELD_DRC)
 file copy -force $::env(HELD_DRC) $::env(HELD_DRC).1
 set left [violations_left]
 for {set call 2} {$left > 0 && $call <= 6} {incr call} {
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met3 -bridge_antennas -output_drc $::env(HELD_DRC)
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met3 {*}$held_route_options -output_drc $::env(HELD_DRC)
   file copy -force $::env(HELD_DRC) $::env(HELD_DRC).$call
   set before $left
   set left [violations_left]
