@@ -31,7 +31,7 @@ CI_CHECKS ?= model-test cases-check synth-lane synth-top equiv-lane equiv-top \
 	place-lane place-top final-lane final-top equiv-route-lane equiv-route-top equiv-route-selftest flow-gate early floorplan-check floorplan-check-selftest bist-fault xcheck xcheck-bad init-bad \
 	scan-check scan-check-selftest scan-shift scan-shift-selftest flow-gate-selftest \
 	model-test-eco synth-top-eco equiv-top-eco eco-top equiv-route-top-eco eco-base-selftest floorplan-check-eco \
-	floorplan-spares-eco-selftest xcheck-eco bist-fault-eco
+	floorplan-spares-eco-selftest eco-masks-selftest xcheck-eco bist-fault-eco
 
 test ci:
 	$(PYTHON) scripts/run_checks.py $(addprefix --side ,$(CI_SIDE)) $(CI_CHECKS)
@@ -54,7 +54,8 @@ early:
 # Whole sign-off of release 1.3.1: the lane, then release 1.3's top rebuilt and
 # checked against its released layouts, the ECO on it and the ECO'd top's own
 # run, then the project's checks on the sign-off runs' netlists and parasitics,
-# the floorplan and scan checks on the final layouts, and the four-state reset
+# the floorplan and scan checks on the final layouts, the ECO's mask comparison
+# with release 1.3's GDS, and the four-state reset
 # check, the BIST run and its fault test on the patched RTL. The top's run reads
 # the lane's, so the two never run side by side, even under -j. Release 1.3's
 # own top is signed off by make signoff-top.
@@ -62,7 +63,7 @@ signoff:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-top-eco
 	$(MAKE) checks-eco
-	$(MAKE) floorplan-check-eco
+	$(MAKE) floorplan-check-eco eco-masks
 	$(MAKE) scan-check-eco scan-shift-eco
 	$(MAKE) xcheck-eco bench-bist-eco bist-fault-eco
 

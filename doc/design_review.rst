@@ -25,7 +25,11 @@ review of the plan for release 1.3, the next base with spare cells, by a
 reviewer who had no part in it and read the statement of work, the whole plan
 and the project's RTL, flow and checks for its claims. It recomputed the
 cluster area from the kit's LEF and found no failing case in the outlines or
-the chain balance. From release 1.3 the ER rows' function is part of the base;
+the chain balance. The MF rows come from a review of the plan for
+release 1.3.1, STATUS.DROPPED made from spare cells in metal alone, by a
+reviewer who had no part in it and read the statement of work and the whole
+plan, and worked cases through the register's function, the resets and modes,
+the frozen base and the budgets. From release 1.3 the ER rows' function is part of the base;
 ER-2 and ER-3 concerned the ECO stage of releases 1.2 and 1.2.1, which builds
 from their commits. A row marked open is listed among the pending items.
 
@@ -196,4 +200,35 @@ SP-5   The requirements ask that every cell serve the  low       The specificati
        function, and about 1,300 spare cells would               (fixes in metal under the ECO rules),       figures and the README's cell
        serve none with no reason given.                          count and mix, and cells are counted with   row
                                                                  and without them.
+MF-1   Tile k drains with no drop and the next tile's  high      DROPPED is a summary of every drop since    the patched bench's tile_drops
+       FRAGMENT phase starts at once. Under overload             the last clear or reset, with no tile       run: eight pairs of a clean
+       its first drop lands a few cycles later, so a             attribution, and the interface              and a dropping tile, the flag
+       STATUS read after tile k's pix_last reads                 specification says that the drops of one    and TILE_DROPS read after each
+       DROPPED at 1 and would blame tile k. Clearing             tile are read from TILE_DROPS0..3.          pix_last against the bench's
+       the flag at every tile would erase tile k+1's                                                         model (ES11)
+       early drops from the flag and from DROPS.
+MF-2   make rebuilds release 1.3's top and lane, and   high      The SHA-256 of release 1.3's final DEF and  the ECO stage of the release
+       the frozen check starts from that rebuild. A              GDS at both levels, from its release run    run (R7), and
+       placement, fill or spare that came out                    R6, are committed under eco/, and the ECO   eco-base-selftest, where a
+       differently would still pass, and met1 to met3            stage stops on any difference before it     start DEF with one coordinate
+       masks made from it would not fit release 1.3's            starts.                                     changed stops it
+       base layers.
+MF-3   Hold at ff and slew on the new nets are known   medium    The edit list, with a buffer on each new    the goals of the ECO's
+       only after routing. A spare buffer taken up               net longer than 300 um, is final before     sign-off run (ES11): cells
+       then cuts a net, adds one and changes a tie               the nets are counted and routed. The goal   added 0, nets rerouted 22 of
+       net, none of them in a count taken before, so             of 22 nets is derived from it in the run    22
+       the nets-rerouted goal fails on the ECO's own             record.
+       repair.
+MF-4   Around u_regs the new wires may only use met1   medium    Spares are taken in the clusters nearest    the antenna check of the ECO'd
+       to met3, so a long new net into a drive-1                 their taps and each long new net is         top, with sign-off's views and
+       spare input can break the antenna rule with no            buffered. One tap's repeater stands beyond  in sign-off (E32 failed at
+       higher layer and no diode to cure it.                     the stacks with no spare near it, so its    12,245 against 3,134.6, E35
+                                                                 branch goes round them and enters through   and ES11 pass)
+                                                                 an AOI21 with all three inputs on it, six
+                                                                 times an OR2 input's gate area.
+MF-5   The new wires pass clock leaves near u_regs     medium    The changed nets keep one track clear of    the clock tree check at ss, tt
+       and start beside the used flop's clock pin.               the clock wires on met2 and met3 except     and ff on the ECO'd top beside
+       About 5 fF on a leaf adds about 5 ps, the                 within 3 um of a routed pin's cell, and     TS10's (ES11)
+       whole skew margin of release 1.3 at ss, with              the clock check's latest and earliest
+       the frozen tree leaving no repair.                        sinks are compared with release 1.3's.
 =====  ==============================================  ========  ==========================================  ==============================

@@ -146,3 +146,26 @@ ECO_SCAN_TARGETS := scan-check scan-check-selftest scan-shift scan-shift-selftes
 .PHONY: $(addsuffix -eco,$(ECO_SCAN_TARGETS))
 $(addsuffix -eco,$(ECO_SCAN_TARGETS)): %-eco: $(ECO_PNR)/final.def $(ECO_PNR)/final.odb
 	$(MAKE) --no-print-directory $* $(ECO_SCAN_VARS)
+
+# Masks: the change may redraw mcon, met1, via, met2, via2 and met3 alone; every other layer of the top's GDS,
+# the base layers and li1 included, must merge to the same shapes as release 1.3's
+ECO_MASK_LAYERS := 67/44 68/20 68/44 69/20 69/44 70/20
+
+$(ECO_PNR)/reports/masks.txt: build/lpa_top/final.gds build/lpa_top_eco/final.gds flow/eco/mask_diff.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/eco/mask_diff.py build/lpa_top/final.gds build/lpa_top_eco/final.gds \
+	  $(addprefix --allow ,$(ECO_MASK_LAYERS)) -o $@.part
+	@mv $@.part $@
+
+# The comparison must fail on a copy of release 1.3's GDS with one met4 box added at the top
+.PHONY: eco-masks eco-masks-selftest
+eco-masks: $(ECO_PNR)/reports/masks.txt
+
+eco-masks-selftest: build/lpa_top/final.gds flow/eco/mask_diff.py
+	@mkdir -p $(ECO_PNR)/selftest
+	$(PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.top_cell().shapes(layout.layer(71, 20)).insert(db.Box(100000, 100000, 102000, 102000)); layout.write(sys.argv[2])' \
+	  build/lpa_top/final.gds $(ECO_PNR)/selftest/met4_box.gds
+	! $(PYTHON) flow/eco/mask_diff.py build/lpa_top/final.gds $(ECO_PNR)/selftest/met4_box.gds --layers 71/20 \
+	  $(addprefix --allow ,$(ECO_MASK_LAYERS)) -o $(ECO_PNR)/selftest/met4_box.txt
+	grep -P '^71/20\tCHANGED\t1 pieces\t4.000 um2$$' $(ECO_PNR)/selftest/met4_box.txt

@@ -15,10 +15,23 @@ gds = "build/lpa_top_eco/final.gds"
 # and place, fill, taps and diodes included, and the layers that carry the
 # grid and the long routes keep every shape. The clock tree keeps its cells and
 # sinks: the spare flop that becomes the register was already on a leaf.
+#
+# Every pin that the change reaches needs an mcon via, and the check files each
+# such via (L1M1_PR) under li1 as well as mcon. The via's li1 landing lies on
+# the cell's own li1 pin, so the li1 mask does not change: the project's mask
+# comparison of the two GDS files (flow/eco/mask_diff.py, make eco-masks)
+# finds li1 and every layer but mcon, met1, via, met2, via2 and met3 the same.
+# The exception names the 24 changed nets of the edit list, and no other net.
 [frozen]
 start = "build/lpa_top/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["li1", "via3", "met4", "via4", "met5"]
+except = ["_02303_", "antenna_buffer_net9566", "eco_drop_any", "eco_drop_any_buffered", "eco_drop_far_buffered",
+  "eco_dropped_next", "eco_dropped_next_n", "eco_dropped_read", "eco_dropped_read_buffered", "eco_drops_far_n",
+  "eco_drops_other_n", "eco_drops_pair_n", "eco_drops_third_n", "eco_read_data_12", "net5508", "net6047",
+  "net8503", "net981", "net985", "scan_spare11_flop_reset_q", "spare08_tie_lo", "spare09_tie_lo",
+  "spare11_tie_lo", "spare14_tie_lo"]
+reason = "new mcon vias on the changed nets' cell pins, which the check counts on li1; their li1 landings lie on the pins' own li1, and the li1 mask is unchanged (mask comparison of the GDS)"
 
 # The ECO's own targets: no cell added, removed, moved or resized, and no net
 # rerouted but those whose pins the final edit list changes (derived in the
@@ -41,7 +54,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 22
+max = 24
 
 # The scan hops between the trees exist in the layout only, so their bounds are
 # a second file of the modes on clk and hclk. The slew limit that the listed

@@ -325,9 +325,10 @@ def main():
 
     # Any of the four drop pulses
     # Each tap is taken at its repeater's output, where the old wiring starts. One repeater stands beyond the
-    # stacks, and its branch on met1 to met3 must go round them, some 1.5 mm, which breaks the antenna rule at a
-    # drive-1 gate input, and no spare stands near that repeater to split it. That pulse enters through the
-    # cluster's AOI21 with all three inputs on it, an inverter with six times an OR2 input's gate area.
+    # stacks, and its branch on met1 to met3 must go round them, some 1.5 mm. Unbuffered, that branch overloads
+    # the repeater and breaks the slew limit at the gate. It is split by the buffer of the cluster nearest the
+    # repeater, and from there enters through the drop cluster's AOI21 with all three inputs on it, an inverter
+    # with six times an OR2 input's gate area, so that the long second stretch stays within the antenna rule.
     near = [net for net in drops if distance(netlist.place(netlist.driver(net)[0]), usable[or_cluster]) <= BUFFER_SPAN_UM]
     far = [net for net in drops if net not in near]
     if len(near) != 3 or len(far) != 1:
@@ -342,8 +343,13 @@ def main():
     connect(pair_gate, "Y", "eco_drops_pair_n", "new")
     connect(third_inverter, "A", near[2], "tapped")
     connect(third_inverter, "Y", "eco_drops_third_n", "new")
+    far_place = netlist.place(netlist.driver(far[0])[0])
+    split_cluster = nearest_cluster(far_place, (or_cluster, flag_cluster))
+    far_buffer = spare(split_cluster, "buf_0")
+    connect(far_buffer, "A", far[0], "tapped")
+    connect(far_buffer, "X", "eco_drop_far_buffered", "new")
     for pin in ("A1", "A2", "B1"):
-        connect(far_inverter, pin, far[0], "tapped")
+        connect(far_inverter, pin, "eco_drop_far_buffered", "new")
     connect(far_inverter, "Y", "eco_drops_far_n", "new")
     connect(high_gate, "A", "eco_drops_third_n", "new")
     connect(high_gate, "B", "eco_drops_far_n", "new")
@@ -424,7 +430,7 @@ def main():
         stream.write("net\trole\tanchor\n")
         for net, role in roles.items():
             stream.write(f"{net}\t{role}\t{anchors.get(net, '-')}\n")
-    print(f"plan: register {flop}, drop OR in {or_cluster}, read OR in {read_cluster}")
+    print(f"plan: register {flop}, drop OR in {or_cluster}, read OR in {read_cluster}, far drop buffered in {split_cluster}")
     print(f"plan: STATUS select {select_net}, inverted clear {not_clear_net}, read data pin {mux}/{data_pin} on {data_net}")
     print(f"plan: drop taps {' '.join(drops)}")
     print(f"plan: {len(edits)} edits, {len(roles)} nets touched, {len(used)} spares used")
