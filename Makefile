@@ -62,7 +62,7 @@ early:
 signoff:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-top-eco
-	$(MAKE) checks-eco
+	$(MAKE) checks-eco eco-paths
 	$(MAKE) floorplan-check-eco eco-masks
 	$(MAKE) scan-check-eco scan-shift-eco
 	$(MAKE) xcheck-eco bench-bist-eco bist-fault-eco

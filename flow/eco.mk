@@ -94,6 +94,10 @@ $(ECO_PNR)/reports/changes.rpt: $(ECO_PNR)/final.def $(ECO_START_DEF) flow/eco/c
 	$(PYTHON) flow/eco/changes.py $(ECO_START_DEF) $(ECO_PNR)/final.def -o $@
 	@cat $@
 
+# The wires that the change added (by layer) and removed (grey), with the spares that it took up
+$(ECO_PNR)/changes.png: $(ECO_PNR)/final.def $(ECO_START_DEF) flow/eco/picture_changes.py flow/eco/changes.py
+	cd flow/eco && $(PYTHON) picture_changes.py $(abspath $(ECO_START_DEF)) $(abspath $(ECO_PNR)/final.def) -o $(abspath $@)
+
 $(ECO_PNR)/final.png: $(ECO_PNR)/final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< \
 	  PICTURE_LEFS="$(TOP_VIEWS)/$(SRAM).lef $(LANE_ABSTRACT)/lpa_lane.lef" PICTURE_PNG=$@ \
@@ -102,7 +106,7 @@ $(ECO_PNR)/final.png: $(ECO_PNR)/final.def
 .PHONY: eco-top eco-changes picture-eco
 eco-top: $(ECO_PNR)/final.def $(ECO_PNR)/final.odb build/lpa_top_eco/final.gds
 eco-changes: $(ECO_PNR)/reports/changes.rpt
-picture-eco: $(ECO_PNR)/final.png
+picture-eco: $(ECO_PNR)/final.png $(ECO_PNR)/changes.png
 
 # Checks on the ECO'd top
 # The project's checks read the ECO'd top's sign-off run, with the lane's own; the floorplan check reads its
@@ -169,3 +173,13 @@ eco-masks-selftest: build/lpa_top/final.gds flow/eco/mask_diff.py
 	! $(PYTHON) flow/eco/mask_diff.py build/lpa_top/final.gds $(ECO_PNR)/selftest/met4_box.gds --layers 71/20 \
 	  $(addprefix --allow ,$(ECO_MASK_LAYERS)) -o $(ECO_PNR)/selftest/met4_box.txt
 	grep -P '^71/20\tCHANGED\t1 pieces\t4.000 um2$$' $(ECO_PNR)/selftest/met4_box.txt
+
+# New paths of the change on the sign-off run's netlists and parasitics, setup and hold at each corner
+.PHONY: eco-paths
+eco-paths:
+	$(MAKE) --no-print-directory check-views $(ECO_CHECK_VARS)
+	@status=0; for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  ECO_EDITS=$(ECO_PNR)/edits.tsv CHECK_VIEWS=build/checks/eco_signoff CHECK_STAGE=signoff CHECK_CORNER=$$corner \
+	    $(PNR) checks/eco_paths.tcl 2>&1 | tee build/checks/eco_signoff/eco_paths.$$corner.log | grep '^PASS\|^FAIL'; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; exit $$status
