@@ -8,28 +8,107 @@ sky130_fd_sc_hd cells for a main clock of 104 MHz. It holds the lane partition
 The chip sees only ``lpa_top``. The lane's views are delivered as well, because
 the block's timing and static drop are judged flat across both levels.
 
-These notes describe release 1.3, which, like release 1.1, is a base built from
-RTL at both levels. It takes in the tile drop registers that releases 1.2 and
-1.2.1 added to release 1.1's routed top, and both levels now carry spare cells,
-so that a fault found after tape-out can be fixed in metal alone (sections
-Release 1.3 and Spare cells). The earlier releases build from their own commits,
-1.0 from 07e3ed9, 1.1 from 970f46a, 1.2 from 0e614dd and 1.2.1 from 01bc1f6. The
-ECO stage of releases 1.2 and 1.2.1 is not on the main branch.
+These notes describe release 1.3.1, release 1.3's routed top with one register
+added in metal alone (section Release 1.3.1), and release 1.3, the base built
+from RTL at both levels that it changes. Release 1.3 takes in the tile drop
+registers that releases 1.2 and 1.2.1 added to release 1.1's routed top, and
+both levels carry spare cells, so that a fault found after tape-out can be fixed
+in metal alone (sections Release 1.3 and Spare cells). The earlier releases build
+from their own commits, 1.0 from 07e3ed9, 1.1 from 970f46a, 1.2 from 0e614dd,
+1.2.1 from 01bc1f6 and 1.3 from 055e3c5. The ECO stage of releases 1.2 and 1.2.1
+is not on the main branch.
 
-The lane was laid out and signed off in run L13. The top was laid out in run T27
-and signed off in run TS10. Both sign-off runs passed every check except the
-record of figures, which still held release 1.1's figures and now holds theirs,
-and at the top the check of the lane's verdict, which failed on that record
-alone.
-The project's flat timing, clock tree and SRAM path checks pass on the netlists
-and parasitics of those runs, and the floorplan check, the scan check and the
-scan shift simulation pass on the final layouts of L13 and T27. The release run
-R6, one ``make signoff`` from a clean clone of commit 055e3c5 with the release
-bars, rebuilt the same layouts byte for byte, gave SIGNOFF PASS for both levels
-and passed every project check. Each figure names the run that made it, and release 1.3's figures
-come from L13 and TS10 and from the checks on them. A figure of an earlier run
-is given only where release 1.3 did not measure it, or for comparison. The
-outlines, pins and port budgets in ns are those of release 1.0.
+The lane was laid out and signed off in run L13. The top of release 1.3 was laid
+out in run T27 and signed off in run TS10, and the release run R6 rebuilt both
+byte for byte and signed them off with the release bars. Release 1.3.1's top is
+the ECO run E36 on that top, signed off in ES12 and again in the release run R7.
+Each figure names the run that made it. A figure of an earlier run is given only
+where the later release did not measure it, or for comparison. The outlines,
+pins and port budgets in ns are those of release 1.0.
+
+Release 1.3.1
+=============
+
+Release 1.3.1 adds STATUS bit 12, DROPPED, which reads 1 exactly when one of
+DROPS0..3 is not 0, so that software polling STATUS learns of a drop without
+reading the four counters across the bridge. The interface specification gives
+it in the STATUS table and in section Drop flag. It says nothing of which tile
+dropped, and the drops of one tile are still read from TILE_DROPS0..3. Nothing
+else changed at the ports or registers.
+
+The change was made on release 1.3's routed top with spare cells alone, in
+met1 to met3. No cell was added, removed, moved or resized, and the lane, the
+clock tree, the pins, the outline, the grid and every placement are release
+1.3's. Only the masks of mcon, met1, via, met2, via2 and met3 are new: the
+comparison of the two GDS files found every other layer the same, li1 and the
+base layers included (``make eco-masks``, R7). In RTL terms the change is a
+patch on release 1.3's ``lpa_regs`` (``eco/rtl.patch``), and the committed RTL
+stays release 1.3's.
+
+=======================  ================================  ==========================
+Spare cell               Use                               RTL equivalent
+=======================  ================================  ==========================
+``spare11_flop_reset``   the flag's register, reset by     ``u_regs.dropped``
+                         ``rst_n``
+``spare11_oai21_0``,     next state: (flag or any drop)    ``u_regs.dropped`` D
+``spare11_inv_0``        and not DROP_CLEAR
+``spare09_nor2_1``,      any of the four registered drop   ``|u_regs.drop``
+``spare09_inv_1``,       pulses
+``spare09_aoi21_0``,
+``spare09_and2_0``,
+``spare09_nand2_0``
+``spare09_buf_0``,       drive of the long nets of the     none
+``spare08_buf_0``,       change
+``spare11_buf_0``
+``spare11_and2_0``       flag at the STATUS address        ``status[12]`` term
+``spare14_or2_0``        ORed into bit 12 of the read      ``rdata[12]``
+                         data, ahead of the load mux of
+                         ``u_reg_bridge.read_data[12]``
+=======================  ================================  ==========================
+
+The spare flop keeps its name, so tests and debug address the flag's register
+as ``spare11_flop_reset``. It is scanned in its place in its chain, since its
+clock, reset and scan pins did not change. The proofs pair it with
+``u_regs.dropped`` by its behaviour. The edit list of 35 pin moves, the 24 nets
+that it changed and the runs that led to it are in the run record of the ECO.
+
+The change moved the block's figures by a few picoseconds at most. The lane is
+release 1.3's, so its figures are L13's.
+
+================================================  ===========  =============  ============
+Figure                                            Release 1.3  Release 1.3.1  Made by
+                                                  (TS10)       (ES12)
+================================================  ===========  =============  ============
+top setup, every mode at ss (ns)                  +0.523       +0.526         sign-off
+top hold, every mode at ff (ns)                   +0.052       +0.052         sign-off
+flat ``func`` setup at ss, hold at ff (ns)        +0.552,      +0.552,        flat check
+                                                  +0.025       +0.025
+into the flag's register, setup at ss and hold    none         +2.446,        new path
+at ff (ns)                                                     +0.369         check
+flag to ``u_reg_bridge.read_data[12]``, setup at  none         +5.808,        new path
+ss and hold at ff (ns)                                         +0.743         check
+``clk`` insertion at ss, earliest to latest (ns)  5.716 to     5.717 to       clock check
+                                                  6.445        6.448
+``clk`` skew at ss, tt, ff (ns)                   0.695,       0.696,         clock check
+                                                  0.368,       0.368,
+                                                  0.230        0.230
+power of the block on the workload at tt (mW)     189.7        189.6          sign-off
+static drop at the top, ``VPWR``                  0.646%       0.646%         sign-off
+cells added, removed, moved, resized              \-           0, 0, 0, 0     sign-off
+nets changed                                      \-           24             sign-off
+================================================  ===========  =============  ============
+
+The latest sink at ss is still the ``clk1`` pin of ``u_stack3.u_mem_surf``, now
+at 6.448 ns against 6.445 ns, and the earliest still a flop of lane 1's resolve
+stage, at 5.717 ns against 5.716 ns. Every sink's arrival moved by 1 to 3 ps,
+though no clock net changed. The sign-off extraction sees the new wires'
+coupling to the clock wires that they pass. The skew at ss is 0.696 ns, 4 ps
+inside the limit.
+
+The hand-off views of the top (GDS, netlists, parasitics, timing models, LEF and
+constraints) are new for release 1.3.1 and come from the ECO'd top and its
+sign-off run. The lane's views are release 1.3's. Only the masks of mcon, met1,
+via, met2, via2 and met3 differ from release 1.3's.
 
 Release 1.3
 ===========

@@ -5,8 +5,9 @@ Release 1.3.1: STATUS.DROPPED in metal alone
 Release 1.3.1 adds STATUS bit 12, DROPPED (interface specification, section Drop
 flag), to release 1.3's routed top without a new cell. The register is the reset
 flop of a spare cluster and its logic is made of spare gates of three clusters,
-rewired in met1 to met3. The runs below are E28 to E35 of the ECO stage
-(``flow/eco/``), ES11, the sign-off of the ECO'd top, and the release run R7.
+rewired in met1 to met3. The runs below are E28 to E36 of the ECO stage
+(``flow/eco/``), ES11 and ES12, the sign-offs of the ECO'd top, and the release
+run R7.
 
 Start
 =====
@@ -42,12 +43,14 @@ RTL for every edit list below (``equiv-route-top-eco`` on ``patched.def``, under
 The clusters are those on ``clk`` nearest the drop taps (spare09), the decode
 (spare11, whose reset flop becomes the register) and the read data register
 (spare14). A new net that spans more than 300 um between clusters is driven
-through the cluster's BUF_4.
+through the cluster's BUF_4. The drop tap whose repeater stands more than 300 um
+from spare09 is split by the BUF_4 of the cluster nearest that repeater
+(spare08), see E36.
 
 Final edit list
 ===============
 
-The list of E35, as ``build/lpa_top_eco/pnr/edits.tsv`` gives it. Every input
+The list of E36, as ``build/lpa_top_eco/pnr/edits.tsv`` gives it, 35 pin moves on 13 spares. Every input
 pin that leaves a tie net is listed with its cluster's tie net as the old net. A
 dash is an open output.
 
@@ -59,9 +62,11 @@ spare09_nor2_1      B     spare09_tie_lo               net8503 (drop 0)
 spare09_nor2_1      Y     \-                           eco_drops_pair_n
 spare09_inv_1       A     spare09_tie_lo               net985 (drop 3)
 spare09_inv_1       Y     \-                           eco_drops_third_n
-spare09_aoi21_0     A1    spare09_tie_lo               net981 (drop 2)
-spare09_aoi21_0     A2    spare09_tie_lo               net981
-spare09_aoi21_0     B1    spare09_tie_lo               net981
+spare08_buf_0       A     spare08_tie_lo               net981 (drop 2)
+spare08_buf_0       X     \-                           eco_drop_far_buffered
+spare09_aoi21_0     A1    spare09_tie_lo               eco_drop_far_buffered
+spare09_aoi21_0     A2    spare09_tie_lo               eco_drop_far_buffered
+spare09_aoi21_0     B1    spare09_tie_lo               eco_drop_far_buffered
 spare09_aoi21_0     Y     \-                           eco_drops_far_n
 spare09_and2_0      A     spare09_tie_lo               eco_drops_third_n
 spare09_and2_0      B     spare09_tie_lo               eco_drops_far_n
@@ -96,22 +101,22 @@ two gates that read the flag. Its clock pin stays on its ungated leaf of
 Nets rerouted
 =============
 
-The goal ``nets_rerouted`` of ``signoff/lpa_top_eco.toml`` is 22, counted from the
+The goal ``nets_rerouted`` of ``signoff/lpa_top_eco.toml`` is 24, counted from the
 list above before the route:
 
-- 11 new nets, the outputs of the 11 gates that the list takes up.
+- 12 new nets, the outputs of the 12 gates that the list takes up.
 - 6 tapped nets, which keep every wire and gain a branch from their driver pin to
   their new pins: the four drop pulses, the inverted clear and the STATUS select.
   Five of them run on met4 over the stacks, so rerouting them within met1 to met3
   was never an option.
-- 5 nets rerouted whole: the three clusters' tie nets, which lose 21 pins between
+- 6 nets rerouted whole: the four clusters' tie nets, which lose 22 pins between
   them, the flop's output net, which gains two, and ``antenna_buffer_net9566``,
   which moves from the load mux's A2 to the OR2's A. None had wiring above met3.
 
-``flow/eco/changes.py`` compares the final DEF with release 1.3's and found
-exactly these 22 nets changed, no cell added, removed, moved or given another
-master, and changed shapes on mcon, met1, met2, met3, via and via2 alone (75,
-278, 296, 44, 278 and 64 shapes added or removed).
+``flow/eco/changes.py`` compares the final DEF with release 1.3's. On E36 it
+found exactly these 24 nets changed, no cell added, removed, moved or given
+another master, and changed shapes on mcon, met1, met2, met3, via and via2 alone
+(80, 305, 305, 58, 279 and 72 shapes added or removed).
 
 Runs
 ====
@@ -157,7 +162,117 @@ leaves no second way in. Branches start at the driver pin again.
 E35: ``net981`` enters through the cluster's AOI21 with all three inputs on it,
 an inverter whose gate area (0.7425 um2) is six times an OR2 input's (0.126
 um2). The route closed in its first call, no cell was added, and the antenna
-check with sign-off's views found no gate over a limit. This is the final list.
-No spare lies within reach of ``net981``'s repeater, so the branch could not be
-split by a buffer, as the plan asks for a long net.
+check with sign-off's views found no gate over a limit. The branch was left
+whole, since the nearest cluster to ``net981``'s repeater, spare08, stands some
+370 um from it.
 
+ES11, sign-off of E35's top, passed 28 checks and failed four::
+
+    FAIL  frozen       11 of 12 items passed, 362 s
+            fail layer/li1: 22 changes: _02303_ (L1M1_PR new at 2789.67 1554.31), ...
+    FAIL  electrical   29 of 37 items passed, 439 s
+            fail slew/func/ss_100C_1v60: 6 pins over; worst spare09_aoi21_0/A2 1.693 ns (at most 1.5), ...
+            fail capacitance/func/ss_100C_1v60: 1 pins over; worst rebuffer980/Y 515.4 fF (at most 501.7)
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail lpa_lane: build/signoff/lpa_lane/report.json says FAIL
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for lpa_top_eco: run once with --record, and commit it
+
+The slew and load misses are the unbuffered 1.5 mm branch of ``net981``: its
+repeater (an INV_6) drives the old net and the branch, and the AOI21 sees the
+slow edge at its three inputs. The frozen check files each new mcon via
+(L1M1_PR) on a cell pin under li1. Every pin that a change in metal reaches needs
+such a via, and its li1 landing lies on the cell's own li1 pin. The project's
+mask comparison (``flow/eco/mask_diff.py``) merged each layer of both GDS files
+and found only mcon, met1, via, met2, via2 and met3 different, li1 and every
+base layer the same, so ``[frozen]`` excepts the changed nets with that reason.
+The lane's run on this machine was L13, which failed only its record of
+release 1.1's figures, and the release run signs off the lane first. The record
+rows were then added from ES11's figures.
+
+E36: ``net981``'s branch now ends at spare08's BUF_4, whose output carries the
+pulse on to the AOI21 (``eco_drop_far_buffered``). The list has 35 pin moves on
+13 spares and 24 changed nets. The route closed in its first call, no cell was
+added, the antenna check with sign-off's views found no gate over a limit, and
+the mask comparison found only the six allowed layers changed. This is the
+final list.
+
+===========  ======  ===============  ==============
+GDS layer    Mask    Pieces changed   Area (um2)
+===========  ======  ===============  ==============
+67/44        mcon    42               1.115
+68/20        met1    175              257.008
+68/44        via     267              5.991
+69/20        met2    179              250.253
+69/44        via2    72               2.880
+70/20        met3    36               343.935
+every other  \-      0                0
+===========  ======  ===============  ==============
+
+
+ES12, sign-off of E36's top, passed 30 checks, with frozen, goals, electrical,
+antenna, routing, DRC and LVS among them, and failed only ``levels``, on the
+lane's run L13 of this machine, which had failed its record of release 1.1's
+figures. The goals, as the run gave them::
+
+    goals cells_added 0 (at most 0)
+    goals cells_removed 0 (at most 0)
+    goals cells_moved 0 (at most 0)
+    goals cells_resized 0 (at most 0)
+    goals nets_rerouted 24 (at most 24)
+    frozen layer/li1 0 changes
+    frozen listed 0 frozen.except names that match no change
+
+Before and after
+================
+
+Release 1.3's figures are TS10's and its checks', release 1.3.1's ES12's and
+its checks' (``make checks-eco eco-paths``, run on ES12's netlists and
+parasitics).
+
+=============================================  ==============  ==============
+Figure                                         Release 1.3     Release 1.3.1
+=============================================  ==============  ==============
+setup, every mode at ss (ns)                   +0.523          +0.526
+hold, every mode at ff (ns)                    +0.052          +0.052
+hold in ``shift`` at ss (ns)                   +0.310          +0.305
+flat ``func`` setup at ss, hold at ff (ns)     +0.552, +0.025  +0.552, +0.025
+into ``spare11_flop_reset/D``, setup at ss     none            +2.446, +0.369
+and hold at ff (ns)
+``spare11_flop_reset`` to                      none            +5.808, +0.743
+``u_reg_bridge.read_data[12]``, setup at ss
+and hold at ff (ns)
+``clk`` earliest and latest sink at ss (ns)    5.716, 6.445    5.717, 6.448
+``clk`` skew at ss, tt, ff (ns)                0.695, 0.368,   0.696, 0.368,
+                                               0.230           0.230
+power at tt on the workload (mW)               189.7           189.6
+static drop, ``VPWR`` (percent)                0.646           0.646
+SRAM read slack at ss (ns)                     0.684           0.685
+cells added, removed, moved, resized           \-              0, 0, 0, 0
+nets changed                                   \-              24
+=============================================  ==============  ==============
+
+The worst setup path (lane 3's scan output into a palette register's scan
+input) and the worst hold path are release 1.3's. The new paths have ample
+margin: the setup into the flag starts at ``u_regs.drop[2]`` in the south band
+and crosses the die through spare08's buffer. The clock tree did not change, but
+every sink's arrival moved by 1 to 3 ps in the new extraction, and the latest
+sink (``u_stack3.u_mem_surf``'s ``clk1``) by 3 ps, so the skew at ss rose from
+0.695 to 0.696 ns. The keep-out beside the clock wires on met2 and met3 held the
+new wires off those tracks except within 3 um of their pins' cells.
+
+The new-path check fails on an edit list without the register's row::
+
+    FAIL the edit list names no spare register or no read data pin
+
+Not checked
+===========
+
+- The held route kept the changed nets off the tracks beside clock wires only on
+  met2 and met3 and away from their pins, and the coupling that remains was
+  judged by the clock check's arrivals, not measured net by net.
+- The tapped nets' branches join their old wiring at the driver's pin. LVS and the
+  sign-off's routing check pass on that, and the mask comparison shows no
+  li1 change, but no check looks at the pin's current density with two vias on it.
+- Two of the ECO's self-tests (the spare and mask ones) plant one fault each, and
+  the new-path check's self-test only a missing register.

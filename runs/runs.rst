@@ -93,6 +93,17 @@ L13    lane   c032c29     sign-off        +0.369   0.00      +0.008  0         0
 T27    top    c032c29     antenna         +0.52    0.00      +0.05   0         0                 spares
 TS10   top    c032c29     sign-off        +0.523   0.00      +0.052  0         0      282,637    spares
 R6     both   055e3c5     sign-off PASS   +0.523   0.00      +0.052  0         0      282,637    release
+E28    top    9f4b059+    held route      n/a      n/a       n/a     n/a       1      n/a        dropped
+E29    top    9f4b059+    held route      n/a      n/a       n/a     n/a       1      n/a        dropped
+E30    top    9f4b059+    held route      n/a      n/a       n/a     n/a       1      n/a        dropped
+E31    top    9f4b059+    held route      n/a      n/a       n/a     n/a       0      +4 cells   dropped
+E32    top    9f4b059+    held route      n/a      n/a       n/a     n/a       0      n/a        dropped
+E33    top    9f4b059+    held route      n/a      n/a       n/a     n/a       n/a    n/a        dropped
+E34    top    9f4b059+    held route      n/a      n/a       n/a     n/a       n/a    n/a        dropped
+E35    top    2c26792     held route      n/a      n/a       n/a     0         0      282,637    dropped
+ES11   top    2c26792     sign-off FAIL   +0.526   0.00      +0.052  0         0      282,637    dropped
+E36    top    6573734     held route      n/a      n/a       n/a     0         0      282,637    dropped
+ES12   top    6573734     sign-off FAIL   +0.526   0.00      +0.052  0         0      282,637    dropped
 =====  =====  ==========  ==============  =======  ========  ======  ========  =====  =========  ===============
 
 T10 and TS0 used the working tree's flow of 05:04 on a netlist that a clean build does not give, and
@@ -136,3 +147,12 @@ judge the spare rule of c032c29. ``860ba02+`` marks the working tree on the
 way to c032c29. The runs' record is ``spares``. R6 is the release run of 1.3,
 from a clean clone, with the top's sign-off figures; its layouts are L13's and
 T27's byte for byte.
+
+E28 to E36 are the held routes of release 1.3.1's ECO on the top of T27, each
+from its own edit list, and their DRC column counts the router's violations left
+on the changed nets. E31 stopped because the router's antenna cure added four
+cells, and E33 and E34 found no access to their branch pins. ES11 and ES12 are
+sign-off runs of the ECO'd top of E35 and E36. ES11 failed frozen, electrical,
+levels and record, ES12 only levels, on the lane's run L13 of this machine. The
+runs' record is ``dropped``. ``9f4b059+`` marks the working tree on the way to
+2c26792.

@@ -35,16 +35,16 @@ lpa_top_eco,bench_cycles,6737
 lpa_top_eco,bench_drain_cycles,256
 lpa_top_eco,bench_fragments_per_kcycle,2000
 lpa_top_eco,bench_mbist_cycles,5344
-lpa_top_eco,cell_area_um2,2.8264e+05
-lpa_top_eco,core_area_um2,5.7065e+06
-lpa_top_eco,die_area_um2,5.7345e+06
+lpa_top_eco,cell_area_um2,282637
+lpa_top_eco,core_area_um2,5.70648e+06
+lpa_top_eco,die_area_um2,5.73447e+06
 lpa_top_eco,excepted_endpoints,777
 lpa_top_eco,exceptions,28
 lpa_top_eco,hold_slack_ns,0.052286
 lpa_top_eco,max_delays_ns,69.615
 lpa_top_eco,period_ns,9.615
-lpa_top_eco,power_mw,189.65
-lpa_top_eco,setup_slack_ns,0.52611
+lpa_top_eco,power_mw,189.649
+lpa_top_eco,setup_slack_ns,0.526299
 lpa_top_eco,synth_cells,12416
 lpa_top_eco,timed_endpoints,53019
-lpa_top_eco,wire_length_um,2.4697e+06
+lpa_top_eco,wire_length_um,2.46979e+06
