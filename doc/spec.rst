@@ -644,7 +644,7 @@ STATUS.DROPPED (interface specification, section Drop flag), so that software
 polling STATUS learns of a drop without reading the four counters across the
 bridge. It is one register and a few gates in ``lpa_regs``, made from spare cells
 of release 1.3's routed top by a change in met1 to met3 alone, and it stays a
-patch on the RTL of release 1.3 (section Release 1.3.1 below). The outline above was re-derived after the freeze to meet the utilization target as
+patch on the RTL of release 1.3 (integration notes, section Release 1.3.1). The outline above was re-derived after the freeze to meet the utilization target as
 routed, and each level's pins are placed from a committed pin plan, so the pin
 order no longer follows the netlist. The integration notes give both levels' die
 and core and every pin in its order along the edges. Later RTL changes need a
