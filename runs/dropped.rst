@@ -223,6 +223,45 @@ figures. The goals, as the run gave them::
     frozen layer/li1 0 changes
     frozen listed 0 frozen.except names that match no change
 
+Tests
+=====
+
+The testbench change (``eco/tb.patch``) was written from the interface
+specification without the RTL patch. The sign-off command takes at most 12 bench
+runs and the design file already had 12, so the new cases went into existing
+runs. The bench keeps its own model of DROPS0..3, the lowest and highest value
+that each count can have, and a bus monitor judges every STATUS read of every
+run against it (DROPPED must be 1 or 0 wherever the model settles it).
+
+=============================================  ===================================
+Case                                           Run
+=============================================  ===================================
+a drop of each lane in turn, with DROPS        ``ahb``
+a DROP_CLEAR against a drop in the same cycle  ``ahb``, 12 tiles, 6 cleared and 6
+                                               counted
+``rst_n`` alone in mid-traffic, flag set, a    ``reset_main``, ``reset_both``
+STATUS read in the first cycle after it
+``hresetn`` alone, flag set                    ``reset_bus``
+BIST run and INIT, flag set                    ``bist``
+the next tile dropping before STATUS is read   ``tile_drops``, 8 pairs of tiles
+after ``pix_last`` (MF-1)
+every STATUS read under load                   ``workload``, ``stalls``,
+                                               ``tile_drops_saturate``
+=============================================  ===================================
+
+Release 1.3's RTL failed 10 of the 12 runs. Thirteen wrong variants of
+``lpa_regs``, each failed by at least one run, covered a flag set by a drop in
+the clear cycle, cleared or set by ``hresetn``, not reset or reset to 1 by
+``rst_n``, cleared by BIST, INIT, a drain start or nothing, blind to lane 3, set
+by writes to read-only words, and two faults of the counters and the slave. On
+the patched design the sign-off command's bench, coverage and mutants passed
+(ES12): lines 99.3%, branches 99.1%, mutants 28 of 30 and 19 of 20. The
+surviving mutants are release 1.3's: each removes the reset of a flop
+(``reg_access``, ``end_pending``, ``lane_surf_write``) that is loaded every
+cycle from registers that are themselves in reset, so no legal reset shows it.
+A flag that lags the counters by one ``clk`` cycle would pass, since two AHB-Lite
+reads cannot sample the same ``clk`` cycle.
+
 Before and after
 ================
 
@@ -251,6 +290,26 @@ SRAM read slack at ss (ns)                     0.684           0.685
 cells added, removed, moved, resized           \-              0, 0, 0, 0
 nets changed                                   \-              24
 =============================================  ==============  ==============
+
+Setup and hold by mode and corner, TS10 (release 1.3, as R6 gave them) and ES12
+(release 1.3.1), in ns:
+
+=============  ==============  ==================  ==================
+Mode           Corner          Setup 1.3, 1.3.1    Hold 1.3, 1.3.1
+=============  ==============  ==================  ==================
+``func``       ss_100C_1v60    +0.523, +0.526      +0.358, +0.358
+``func``       tt_025C_1v80    +2.324, +2.325      +0.106, +0.106
+``func``       ff_n40C_1v95    +3.079, +3.080      +0.052, +0.052
+``mbist``      ss_100C_1v60    +0.523, +0.526      +0.358, +0.358
+``mbist``      tt_025C_1v80    +2.324, +2.325      +0.106, +0.106
+``mbist``      ff_n40C_1v95    +3.079, +3.080      +0.052, +0.052
+``shift``      ss_100C_1v60    +13.236, +13.237    +0.310, +0.305
+``shift``      tt_025C_1v80    +16.227, +16.227    +0.106, +0.106
+``shift``      ff_n40C_1v95    +17.452, +17.453    +0.052, +0.052
+``capture``    ss_100C_1v60    +13.236, +13.237    +0.310, +0.305
+``capture``    tt_025C_1v80    +16.227, +16.227    +0.106, +0.106
+``capture``    ff_n40C_1v95    +17.452, +17.453    +0.052, +0.052
+=============  ==============  ==================  ==================
 
 The worst setup path (lane 3's scan output into a palette register's scan
 input) and the worst hold path are release 1.3's. The new paths have ample
