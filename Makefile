@@ -115,7 +115,7 @@ include tools/handoff.mk
 
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff.work
-HANDOFF_CHECKS := build/checks/signoff
+HANDOFF_CHECKS := build/checks/eco_signoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_PAIRS := fast:ff_n40C_1v95 typical:tt_025C_1v80 slow:ss_100C_1v60
 HANDOFF_ALLOW_STALE ?=
