@@ -2,6 +2,70 @@
 Releases
 ========
 
+Release 1.3.1
+=============
+
+Release 1.3.1 is commit 15f4884, release 1.3's top with STATUS.DROPPED made
+from spare cells in met1 to met3 alone, and the views that ``make signoff`` and
+``make handoff`` build from it (run R7). It is signed off: SIGNOFF PASS for
+``lpa_lane`` and ``lpa_top_eco`` with the release bars.
+
+Run R7
+------
+
+One ``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of 15f4884
+with an empty build folder (06:12 to 07:21), beside the development checks on
+ES12; the pending list was empty. It built both
+levels from RTL, checked them against release 1.3's digests, applied the
+patches, synthesized and proved the patched top, ran the ECO stage, signed off
+the lane and the ECO'd top with the release bars, and ran the project's checks
+on the ECO'd top; make exited 0.
+
+::
+
+    base: build/lpa_top/pnr/final.def is release 1.3's (95adeba6d54b)
+    base: build/lpa_top/final.gds is release 1.3's (c18b5d103cf0)
+    base: build/lpa_lane/pnr/final.def is release 1.3's (c82efa4cc70b)
+    base: build/lpa_lane/final.gds is release 1.3's (d8152204a95b)
+    plan: 35 edits, 24 nets touched, 13 spares used
+    edit: 35 pins moved, 24 nets touched, 211547 cells as before
+    held route: 21666 nets held as 509018 special shapes, 24 nets to route, 6 of them branches
+    splice: 12 new, 6 rerouted and 6 tapped nets of 21684 from build/lpa_top_eco/pnr/routed.def
+    SIGNOFF PASS lpa_lane: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    PASS  frozen       12 of 12 items passed
+    PASS  goals        9 of 9 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS lpa_top_eco: 31 passed; not applicable: lock, rebuilt, faults
+    masks: 52 layers compared, 0 changed outside the allowed ones
+
+The lock check has nothing to compare in a clean clone; ``signoff lock`` in the
+working checkout passed (2 of 2 locked files unchanged). The rebuilt release
+1.3 layouts matched R6's digests, and the ECO'd top is that of the development
+run E36 byte for byte (SHA-256 prefixes ab61204c793a for the DEF and
+deb754b8f55a for the GDS). The figures equal ES12's: top setup +0.526 ns and
+hold +0.052 ns, lane +0.369 ns and +0.008 ns, power 189.65 mW, static drop
+0.646% on ``VPWR``, cells added, removed, moved and resized 0, nets rerouted 24.
+
+The project's checks passed on the same build: flat timing (``func`` setup
++0.552 ns at ss, hold +0.025 ns at ff), the clock tree at ss, tt and ff (skew
+0.696, 0.368 and 0.230 ns) and in shift, SRAM paths at ss and ff, the floorplan
+check of the lane and the ECO'd top (13 spares used, every input of them off its
+tie net, the rest judged as spares), the mask comparison with release 1.3's GDS,
+the scan check and the shift simulation through every chain, and on the patched
+RTL ``xcheck``, the BIST run and the BIST fault test (stuck cells found as flags
+7 and 0). The new-path check, added in a later commit, ran on R7's views from
+the working checkout: setup +2.446 ns and hold +0.369 ns into the flag's
+register, +5.808 and +0.743 ns from it to the read data register.
+
+``make handoff`` at 15f4884 stopped on a missing report: it still took the
+flat timing and clock reports from release 1.3's checks (``build/checks/signoff``),
+which a build of release 1.3.1 does not make. Commit 0ce382f takes them from the
+ECO'd top's checks, and ``make handoff`` of 0ce382f on R7's build wrote 83 files and read back every view with no problem (``handoff: 83 files at 0ce382f25210 (clean), 0 problems``).
+``make handoff-selftest`` failed the read-back of the constraint file that
+sources another, as it must. ``.ci/run`` with an empty ``HOME`` passed 38 of 38
+checks on 9cfca25 in 36.7 minutes, beside a sign-off run of the ECO'd top.
+
 Release 1.3
 ===========
 

@@ -104,6 +104,7 @@ E35    top    2c26792     held route      n/a      n/a       n/a     0         0
 ES11   top    2c26792     sign-off FAIL   +0.526   0.00      +0.052  0         0      282,637    dropped
 E36    top    6573734     held route      n/a      n/a       n/a     0         0      282,637    dropped
 ES12   top    6573734     sign-off FAIL   +0.526   0.00      +0.052  0         0      282,637    dropped
+R7     both   15f4884     sign-off PASS   +0.526   0.00      +0.052  0         0      282,637    release
 =====  =====  ==========  ==============  =======  ========  ======  ========  =====  =========  ===============
 
 T10 and TS0 used the working tree's flow of 05:04 on a netlist that a clean build does not give, and
@@ -155,4 +156,5 @@ cells, and E33 and E34 found no access to their branch pins. ES11 and ES12 are
 sign-off runs of the ECO'd top of E35 and E36. ES11 failed frozen, electrical,
 levels and record, ES12 only levels, on the lane's run L13 of this machine. The
 runs' record is ``dropped``. ``9f4b059+`` marks the working tree on the way to
-2c26792.
+2c26792. R7 is the release run of 1.3.1, from a clean clone, with the ECO'd
+top's sign-off figures; its ECO'd layout is E36's byte for byte.
