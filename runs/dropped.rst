@@ -320,9 +320,17 @@ sink (``u_stack3.u_mem_surf``'s ``clk1``) by 3 ps, so the skew at ss rose from
 0.695 to 0.696 ns. The keep-out beside the clock wires on met2 and met3 held the
 new wires off those tracks except within 3 um of their pins' cells.
 
-The new-path check fails on an edit list without the register's row::
+Each of the ECO's own checks was seen to fail on a bad input:
 
-    FAIL the edit list names no spare register or no read data pin
+- ``make eco-base-selftest``: a start DEF with one spare flop moved stops the
+  stage (see Start).
+- ``make floorplan-spares-eco-selftest``: the first spare gate input of the edit
+  list put back on its tie net gives
+  ``FAIL spare gate inputs: spare09_nor2_1 A of a used spare on spare09_tie_lo``.
+- ``make eco-masks-selftest``: release 1.3's GDS with one 2 x 2 um met4 box
+  added gives ``71/20  CHANGED  1 pieces  4.000 um2``.
+- The new-path check, on an edit list without the register's row, gives
+  ``FAIL the edit list names no spare register or no read data pin``.
 
 Not checked
 ===========
