@@ -64,7 +64,8 @@ which a build of release 1.3.1 does not make. Commit 0ce382f takes them from the
 ECO'd top's checks, and ``make handoff`` of 0ce382f on R7's build wrote 83 files and read back every view with no problem (``handoff: 83 files at 0ce382f25210 (clean), 0 problems``).
 ``make handoff-selftest`` failed the read-back of the constraint file that
 sources another, as it must. ``.ci/run`` with an empty ``HOME`` passed 38 of 38
-checks on 9cfca25 in 36.7 minutes, beside a sign-off run of the ECO'd top.
+checks on 9cfca25 in 36.7 minutes, beside a sign-off run of the ECO'd top, and
+39 of 39 on bc39c58 in 25.9 minutes on an otherwise idle machine.
 
 Release 1.3
 ===========

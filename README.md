@@ -140,12 +140,12 @@ Open and weak items:
   0.780 ns of skew, so that claim is wrong (`runs/recovery.rst`).
 - The macros' Liberty charges every clock edge alike, so their 48.2 mW does not
   fall with use, and the macros' clocks are not gated.
-- CI is over its 30 minutes: 38 of 38 passed in 36.7 minutes on 9cfca25, with
-  a sign-off run of the top on the machine beside it. It added release 1.3.1's
-  bench with coverage and mutants beside the flow, and 3.4 minutes of ECO stage,
-  proofs and self-tests after it. It leaves out the mask comparison with release
-  1.3's GDS (6 minutes), the sign-off of the ECO'd top and the checks on it, which
-  `make signoff` runs.
+- CI passed 39 of 39 in 25.9 minutes on bc39c58 on an otherwise idle
+  machine (36.7 minutes on 9cfca25 beside a sign-off run). Release 1.3.1 added
+  its patched bench with coverage and mutants beside the flow, and about 3
+  minutes of ECO stage, proofs and self-tests after it. CI leaves out the mask
+  comparison with release 1.3's GDS (6 minutes), the sign-off of the ECO'd top
+  and the checks on it, which `make signoff` runs.
 
 ## Building and testing
 
@@ -165,7 +165,7 @@ model's tests, the patched bench's sign-off checks with coverage and mutants,
 the patched top's synthesis and proof, the ECO stage through its held route, the
 proof of the ECO'd top, the floorplan check of the ECO'd top and the ECO's
 self-tests. Both benches' sign-off checks run beside the layout flow. It took
-36.7 minutes on this machine (9cfca25), with a sign-off run beside it.
+25.9 minutes on this machine (bc39c58).
 
 `make checks` runs the project's checks across both levels (flat timing,
 clock tree, SRAM paths) on the routed databases, or with `CHECK_STAGE=signoff`
