@@ -26,8 +26,13 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
 
-# Outline, fixed at RTL freeze: 60% utilization of the routed cells beside a
-# stack-high core, about 293 x 1,379 um
+# Outline, fixed at RTL freeze and delivered with it: 264.96 x 1,379.04 um
 [[goal]]
-figure = "die_area_um2"
-max = 415000
+figure = "die_width_um"
+min = 264.95
+max = 264.97
+
+[[goal]]
+figure = "die_height_um"
+min = 1379.03
+max = 1379.05

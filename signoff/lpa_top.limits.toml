@@ -81,9 +81,18 @@ max = 256
 figure = "bench_mbist_cycles"
 max = 8000
 
-# Outline, fixed at RTL freeze: the lanes at 60% utilization of their routed
-# cells (about 236,000 um2 on 1,373.6 um of core height, so lanes about 293 um
-# wide) give a die of about 3,450 x 1,648 um; within 7 mm2
+# Outline, fixed at RTL freeze and delivered with it: 3,339.14 x 1,648.32 um,
+# within 7 mm2
+[[goal]]
+figure = "die_width_um"
+min = 3339.13
+max = 3339.15
+
+[[goal]]
+figure = "die_height_um"
+min = 1648.31
+max = 1648.33
+
 [[goal]]
 figure = "die_area_um2"
-max = 5750000
+max = 7000000
