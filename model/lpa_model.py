@@ -14,6 +14,9 @@ TILE_DROP_MAX = 0xFFFF
 TILE_NUMBER_MASK = 0xFFFF
 RESOLVE_SHIFT = 19
 
+# STATUS bits that the model keeps
+STATUS_DROPPED = 1 << 12
+
 # Merge outcomes
 MERGED = "merged"
 FREE_SLOT = "free_slot"
@@ -193,6 +196,9 @@ class LpaModel:
         """A BIST run between tiles, with the INIT after it, which clears the slots and nothing else."""
         self.slots = [[(0, 0)] * QUADS for _ in range(LANES)]
 
+    def bus_reset(self):
+        """hresetn alone: only the AHB-Lite side restarts, so no register that the model keeps changes."""
+
     def drop_clear(self):
         self.drops = [0] * LANES
 
@@ -242,10 +248,14 @@ class LpaModel:
             self.tile_drops[lane] = min(TILE_DROP_MAX, self.tile_drops[lane] + 1)
         return outcome
 
-    def fragment_beat(self, frag_data, frag_keep):
+    def fragment_beat(self, frag_data, frag_keep, drop_clear=False):
+        """One beat of up to two fragments. drop_clear puts a DROP_CLEAR in the cycle in which the beat's drops
+        are counted, and the clear wins over them, though the tile's own counts keep them."""
         for index in range(2):
             if frag_keep >> index & 1:
                 self.add_fragment(unpack_fragment(frag_data >> (64 * index)))
+        if drop_clear:
+            self.drop_clear()
 
     # Drain
 
@@ -277,6 +287,11 @@ class LpaModel:
     def tile_drops_word(self, lane):
         """TILE_DROPS<lane> as read: the number in bits 31:16, the count in bits 15:0."""
         return self.tile_number << 16 | self.tile_copy[lane]
+
+    def status_word(self):
+        """STATUS as far as the model keeps it: DROPPED when any DROPS counter is not 0. Phase, IDLE and the
+        BIST bits are the testbench's to check, so they read 0 here."""
+        return STATUS_DROPPED if any(self.drops) else 0
 
 
 # Case records
