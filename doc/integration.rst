@@ -653,8 +653,9 @@ Memory BIST
 
 The BIST runs March C- through port 0 of all twelve macros at once, with port 1
 reading back each word, over a solid and a checkerboard background. A run is
-started by a rising edge on ``bist_start``, which is synchronized inside and may
-change at any time, or by writing 1 to CTRL.BIST_START over AHB-Lite. A start is
+started by a rising edge on ``bist_start``, which is synchronized inside and has
+the shortest high and low times that the interface specification gives under BIST
+starts, or by writing 1 to CTRL.BIST_START over AHB-Lite. A start is
 taken when no tile is open and the queues and pipelines are empty. Until then it
 stays pending and the block takes no surface beat that would open a new tile. A
 start during ``rst_n`` is lost.
@@ -672,10 +673,13 @@ BIST_RESULT        0x008   bit 3n+m set when macro m of lane n failed (m 0 surfa
 ``bist_done`` and ``bist_fail`` are levels that follow STATUS.BIST_DONE and
 STATUS.BIST_FAIL. BIST_DONE, BIST_FAIL and BIST_RESULT clear when a run starts.
 After a run the block goes through INIT to SURFACE, so the macros' contents are
-lost. The testbench measured 5,344 ``clk`` cycles for a run, from the fall of
-``bist_done`` (or the ``bist_start`` edge) to its rise, against 8,000 allowed (the
-bench of TS10 and of TS2, and 5,343 in B1, before the reset retiming stage). The
-INIT that follows is not counted.
+lost. A run takes 5,127 ``clk`` cycles from the fall of ``bist_done`` to its
+rise, against 8,000 allowed. The testbench counts a run that starts after a
+reset from the request instead, and a CTRL write made during INIT gives 5,344
+cycles, which include the rest of that INIT. The testbench's figure,
+``mbist_cycles``, is the longest of its ten runs, 5,344 (the bench run of TS12,
+which prints the length of every run). The INIT that follows a run is not
+counted.
 
 Spare cells
 ===========

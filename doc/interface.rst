@@ -122,8 +122,8 @@ AHB-Lite slave
 
 The slave accepts a transfer when ``ahb_sel`` is high, ``ahb_trans`` is NONSEQ or
 SEQ and ``ahb_ready`` is high. IDLE and BUSY get a zero-wait OKAY. Accesses are
-32-bit words (``ahb_size`` = 2), and any other size gets ERROR. ``ahb_addr[1:0]``
-are ignored.
+32-bit words (``ahb_size`` = 2), and any other size gets ERROR and is not
+performed. ``ahb_addr[1:0]`` are ignored.
 
 Every access crosses to the ``clk`` domain and back, and the slave holds
 ``ahb_readyout`` low meanwhile. The number of wait states is not fixed, so a
@@ -136,7 +136,8 @@ Register map
 ------------
 
 Palette, counters and STATUS.DROPPED reset to 0 on ``rst_n``. Other word addresses read 0 and
-ignore writes, with an OKAY response.
+ignore writes, with an OKAY response. Writes to STATUS, BIST_RESULT, DROPS0..3 and
+TILE_DROPS0..3 are ignored, with an OKAY response.
 
 ==============  ===========  ======  ===========================================
 Offset          Name         Access  Content
@@ -164,7 +165,7 @@ Offset          Name         Access  Content
 Bits   STATUS field  Meaning
 =====  ============  ===============================================================
 2:0    PHASE         0 INIT, 1 SURFACE, 2 FRAGMENT, 3 DRAIN, 4 BIST
-4      IDLE          no tile open, queues and pipelines empty
+4      IDLE          no tile open, queues and pipelines empty; 0 in INIT and BIST
 8      BIST_PENDING  a start has been requested and not yet taken
 9      BIST_RUNNING  the test is running
 10     BIST_DONE     the last run finished, cleared when a run starts
@@ -172,6 +173,8 @@ Bits   STATUS field  Meaning
 12     DROPPED       at least one of DROPS0..3 is not 0 (new in release 1.3.1),
                      below
 =====  ============  ===============================================================
+
+Other bits read 0.
 
 Tile drop counts
 ----------------
@@ -342,8 +345,8 @@ Palette writes
 --------------
 
 A palette write that completes before a tile's ``frag_last`` beat is taken is used
-by every quad of that tile. A write that completes during a drain reaches the lanes
-a few cycles later. A quad resolved in that window may use the old or the new
+by every quad of that tile. A write that completes after a tile's ``frag_last`` beat
+is taken, or during its drain, reaches the lanes a few cycles later. A quad resolved in that window may use the old or the new
 colour of that class. The four pixels of a quad use the same one, and once a quad
 uses the new value every later quad does. A PAL_RG write changes red and green as
 two separate channel writes, which may switch at different quads. Software
@@ -361,8 +364,8 @@ during ``hresetn``    none can start: the slave holds ``ahb_readyout`` high and
                       ``ahb_resp`` 0, and the master is in the same reset
 after either reset    ERROR until both bridge halves are idle, from the first
                       cycle after the release on
-later                 normal, at the latest from the 8th ``hclk`` cycle after
-                      the later release of the two
+later                 normal for an access whose address phase is at the 8th
+                      rising edge of ``hclk`` after the later release, or later
 ====================  ==========================================================
 
 An access that is waiting for the ``clk`` domain when a reset asserts either ends
@@ -373,6 +376,8 @@ BIST starts
 -----------
 
 A start may come from CTRL.BIST_START or from a rising edge on ``bist_start``.
+``bist_start`` must stay high for at least two ``clk`` cycles, and low for at least
+two before it rises.
 
 ====================  ==========================================================
 Start comes           Outcome
@@ -382,8 +387,11 @@ while a tile is open  BIST_PENDING is set, no surface beat that would open a new
                       tile is taken, and the run starts at idle
 during INIT           pending, taken when INIT ends
 pending or running    no effect
-during ``rst_n``      lost (a register write gets ERROR), and a ``bist_start``
-                      held high through the release starts no run
+during ``rst_n``      lost (a register write gets ERROR), as is a rising edge of
+                      ``bist_start`` before the 4th ``clk`` edge after the
+                      release (counted as in Start after a reset); a
+                      ``bist_start`` held high through the release starts no
+                      run
 ====================  ==========================================================
 
 When a run is taken, BIST_PENDING falls and BIST_RUNNING rises in the same cycle,

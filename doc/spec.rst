@@ -235,7 +235,7 @@ the ``clk`` half sees the reset, or not at all.
 least four ``hclk`` edges, so the ``hclk`` half's synchronizer sees the reset at
 two edges in a row even if its first sample goes metastable. ``hresetn`` must be
 asserted for at least 5 ``hclk`` cycles (100 ns), which gives the ``clk`` half's
-synchronizer more than ten edges, for the same reason. In ``test_mode`` both clocks are ``test_clk``,
+synchronizer at least ten edges, for the same reason. In ``test_mode`` both clocks are ``test_clk``,
 and ``rst_n`` must then last at least 10 ``test_clk`` cycles, because the two
 halves of the register bridge still see each other's reset through clocked
 synchronizers. Within its own domain each
@@ -853,7 +853,10 @@ Throughput figures
 
 The testbench's workload run offers two fragments every cycle to uniformly random
 pixels and prints ``FIGURE fragments_per_kcycle N`` (fragments accepted times 1000
-over the cycles of FRAGMENT phase), which must be 2000. The phase is counted as the
+over the cycles of FRAGMENT phase), which must be 2000. The rate holds for
+fragments spread over all four lanes. A lane takes at most one fragment a cycle
+and a pixel one every two cycles, so traffic on fewer lanes or pixels is taken
+more slowly. The phase is counted as the
 fragment port sees it, from the first cycle of the tile with ``frag_ready`` high to
 the cycle that transfers the ``frag_last`` beat, both counted. Around that window
 the sequencer spends one cycle raising ``frag_ready`` and, after the last beat,

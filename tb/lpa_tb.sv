@@ -1457,6 +1457,11 @@ module lpa_tb;
         bist_runs_done++;
         length = int'(bist_start_seen ? cycle - bist_start_cycle : cycle - bist_request_cycle);
         if (length > mbist_cycles_max) mbist_cycles_max = length;
+        if (bist_start_seen) begin
+          $display("bist: run %0d took %0d cycles from the fall of bist_done", bist_runs_done, length);
+        end else begin
+          $display("bist: run %0d took %0d cycles from the request", bist_runs_done, length);
+        end
         if (length > MBIST_LIMIT) begin
           error($sformatf("BIST took %0d cycles", length));
         end
