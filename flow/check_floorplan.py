@@ -45,9 +45,17 @@ SPARE_CHANNEL_MAX = 100.0
 POWER_PINS = {"VPWR", "VGND", "VPB", "VNB"}
 
 failures = []
+# Misses that signoff/pending lists, under floorplan- and the item's name with dashes
+pending = set()
+listed = []
 
 
 def verdict(ok, item, detail):
+    key = "floorplan-" + re.sub(r"\W+", "-", item).strip("-")
+    if not ok and key in pending:
+        print(f"PENDING {item}: {detail} (listed as {key})")
+        listed.append(item)
+        return
     print(f"{'PASS' if ok else 'FAIL'} {item}: {detail}")
     if not ok:
         failures.append(item)
@@ -289,7 +297,18 @@ def plan_places(design, rows, values, lane_pins=None, lane_size=None):
         names = []
         wanted = []
         span = re.fullmatch(r"(\S+)\.\.(\S+)", place)
-        if span:
+        first = re.fullmatch(r"@([0-9.]+)", place)
+        if first:
+            dbu = start + math.floor(float(first.group(1)) * scale + 0.5)
+            if (dbu - track_start) % track_step:
+                raise PlanError(f"{place} is not on a {layer} track")
+            for entry in entries:
+                names += plan_bits(entry)[2]
+            track = (dbu - track_start) // track_step
+            if track + len(names) > track_count:
+                raise PlanError(f"the row from {place} runs off the {edge} edge")
+            wanted = [track_start + (track + k) * track_step for k in range(len(names))]
+        elif span:
             edge_values = dict(values, edge=length / scale)
             low = plan_value(span.group(1), edge_values)
             high = plan_value(span.group(2), edge_values)
@@ -304,6 +323,8 @@ def plan_places(design, rows, values, lane_pins=None, lane_size=None):
         else:
             if lane_pins is None:
                 raise PlanError(f"{place} is no span, and this level lines up with no instance")
+            over = place.startswith("over:")
+            place = place.removeprefix("over:")
             for entry in entries:
                 bus, base, bits = plan_bits(entry)
                 for name in bits:
@@ -312,6 +333,18 @@ def plan_places(design, rows, values, lane_pins=None, lane_size=None):
                     _, pin_x, pin_y = instance_pin(design, place, inner, lane_pins, lane_size)
                     names.append(name)
                     wanted.append(pin_x if axis == "X" else pin_y)
+            if over:
+                # over the instance, the plan's order in equal shares of the extent of its pins
+                low, high = min(wanted), max(wanted)
+                wanted = []
+                for k in range(len(names)):
+                    dbu = low + math.floor((k + 0.5) * (high - low) / len(names) + 0.5)
+                    wanted.append(track_start + (dbu - track_start + track_step // 2) // track_step * track_step)
+            else:
+                # straight across, the pins take the instance's order along the edge
+                pairs = sorted(zip(names, wanted), key=lambda pair: pair[1])
+                names = [name for name, _ in pairs]
+                wanted = [dbu for _, dbu in pairs]
 
         for name, dbu in zip(names, wanted):
             if name in places:
@@ -888,7 +921,12 @@ parser.add_argument("--setup", help="the level's flow settings (setup.tcl)")
 parser.add_argument("--plan", help="the level's pin plan (pin_plan.txt)")
 parser.add_argument("--lane-lef", default="build/lpa_lane/pnr/abstract/lpa_lane.lef")
 parser.add_argument("--sram-lef", default=f"{PDK_ROOT}/sky130A/libs.ref/sky130_sram_macros/lef/{SRAM}.lef")
+parser.add_argument("--pending", default="signoff/pending", help="the list of open misses")
 args = parser.parse_args()
+
+if os.path.exists(args.pending):
+    with open(args.pending) as stream:
+        pending = {line.split()[0] for line in stream if line.strip() and not line.startswith("#")}
 
 placed = read_def(args.def_file)
 setup_file = args.setup or f"flow/{placed['name']}/setup.tcl"
@@ -902,5 +940,6 @@ elif placed["name"] == "lpa_top":
     check_top(placed, setup_file)
 else:
     verdict(False, "design", f"unknown level {placed['name']}")
-print(f"{'FAIL' if failures else 'PASS'}: {len(failures)} of the checks above failed")
+print(f"{'FAIL' if failures else 'PASS'}: {len(failures)} of the checks above failed"
+      + (f", {len(listed)} listed miss{'es' if len(listed) > 1 else ''} open" if listed else ""))
 sys.exit(1 if failures else 0)

@@ -40,12 +40,18 @@ def count_bits(entry):
 
 
 def span_text(edge, place):
+    first = re.fullmatch(r"@([0-9.]+)", place)
+    if first:
+        return f"from {first.group(1)}, a track apart"
     span = re.fullmatch(r"(\S+)\.\.(\S+)", place)
     if not span:
-        if not re.fullmatch(r"u_\w+", place):
+        instance = re.fullmatch(r"(over:)?(u_\w+)", place)
+        if not instance:
             sys.exit(f"pin_order: cannot read the span {place}")
         side = {"north": "above", "south": "below"}.get(edge, "beside")
-        return f"{side} {place}'s pins"
+        if instance.group(1):
+            return f"spread {side} {instance.group(2)}'s pins"
+        return f"{side} {instance.group(2)}'s pins"
     ends = []
     for text in span.groups():
         unknown = set(re.findall(r"[a-z_]+", text)) - NAMES

@@ -59,9 +59,12 @@ proc plan_value {text values} {
 }
 
 # Place every port where the plan says, or stop. values holds the level's names for the spans besides edge.
-# A span's pins take equal shares of it, each at the middle of its share and on the nearest track. A row
+# A row placed @X puts its first pin on the track at X um and each next pin on the next track. A span's pins
+# take equal shares of it, each at the middle of its share and on the nearest track. A row
 # that names an instance instead puts each pin straight across from the instance pin of the same name, bit
-# for bit from the lowest bit of the entry, which must already be on a track.
+# for bit from the lowest bit of the entry, which must already be on a track, so those pins take the
+# instance's order. A row placed over:INSTANCE keeps the plan's order, in equal shares of the extent of
+# those instance pins.
 proc place_pin_plan {path values} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -107,7 +110,20 @@ proc place_pin_plan {path values} {
 
     # Wanted place of each pin along the edge, in database units from the die's west or south side
     set wanted {}
-    if {[regexp {^(\S+)\.\.(\S+)$} $place -> low high]} {
+    if {[regexp {^@([0-9.]+)$} $place -> first]} {
+      set dbu [expr {$start + int(floor($first * $units + 0.5))}]
+      set track [expr {($dbu - $track_start + $track_step / 2) / $track_step}]
+      if {$track_start + $track * $track_step != $dbu} {
+        error "pin plan $path: $first um is not on a $layer track"
+      }
+      foreach name $names {
+        if {$track >= $track_count} {
+          error "pin plan $path: the row from $first um runs off the $edge edge"
+        }
+        lappend wanted [expr {$track_start + $track * $track_step}]
+        incr track
+      }
+    } elseif {[regexp {^(\S+)\.\.(\S+)$} $place -> low high]} {
       set edge_values [dict replace $values edge [expr {double($length) / $units}]]
       set low [plan_value $low $edge_values]
       set high [plan_value $high $edge_values]
@@ -120,6 +136,7 @@ proc place_pin_plan {path values} {
         lappend wanted [expr {$track_start + $track * $track_step}]
       }
     } else {
+      set over [regexp {^over:(.+)$} $place -> place]
       set inst [$block findInst $place]
       if {$inst eq "NULL"} {
         error "pin plan $path: no instance $place"
@@ -143,6 +160,24 @@ proc place_pin_plan {path values} {
           }
           lappend wanted $dbu
         }
+      }
+
+      if {$over} {
+        # Over the instance, the pins take the plan's order in equal shares of the extent of its pins
+        set low [tcl::mathfunc::min {*}$wanted]
+        set high [tcl::mathfunc::max {*}$wanted]
+        set count [llength $names]
+        set wanted {}
+        for {set k 0} {$k < $count} {incr k} {
+          set dbu [expr {$low + int(floor(($k + 0.5) * ($high - $low) / $count + 0.5))}]
+          set track [expr {($dbu - $track_start + $track_step / 2) / $track_step}]
+          lappend wanted [expr {$track_start + $track * $track_step}]
+        }
+      } else {
+        # Straight across, the pins take the instance's order along the edge
+        set pairs [lsort -integer -index 1 [lmap name $names dbu $wanted {list $name $dbu}]]
+        set names [lmap pair $pairs {lindex $pair 0}]
+        set wanted [lmap pair $pairs {lindex $pair 1}]
       }
     }
 

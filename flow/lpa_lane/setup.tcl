@@ -20,8 +20,7 @@ set block_libs {}
 
 # Utilization is judged on the routed lane: standard cells without fill and decap over the row area.
 # Taps, the clock tree, repair buffers and diodes added 13.5% to the synthesized cells with their scan
-# twins in run L4, so the outline is sized from that figure.
-set utilization 0.60
+# twins in run L4, so the floorplan gives the routed figure to expect from that growth.
 set routed_growth 1.135
 set routing_layers met1-met4
 set clock_layers met3-met4

@@ -24,9 +24,11 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/antenna_drc.rpt
 
-# The nets that this repair changed are checked again, and a gate over a limit takes diodes. In run T19 the
-# rerouted net of one gate went over the met5 limit. The diodes of the rounds are renamed first, since the new
-# ones number from zero.
+# The nets that this repair changed are checked again, and a gate over a limit takes diodes, or a buffer beside
+# it where a net with one load would need more than a stack of diodes. In run T19 the rerouted net of one gate
+# went over the met5 limit. In run T29 the one load of a long net took 30 diodes here, which with the 9 of the
+# rounds put 227 fF on an inv_2 and broke the slew limit at 40 pins at ss. The diodes of the rounds are renamed
+# first, since the new ones number from zero.
 write_def $build_dir/antenna_round.def
 set gates $build_dir/reports/antenna_gates_last.txt
 exec env ANTENNA_LEFS=$antenna_lefs ANTENNA_DEF=$build_dir/antenna_round.def ANTENNA_OUT=$gates \
@@ -38,7 +40,7 @@ if {[file size $gates] > 0} {
       $inst rename antenna_diode_4_$number
     }
   }
-  add_diodes $gates 0
+  add_diodes $gates 1
   detailed_route -output_drc $build_dir/reports/antenna_drc.rpt
 }
 
