@@ -5,7 +5,7 @@ export PYTHON
 
 LEVELS := lpa_lane lpa_top
 
-.PHONY: handoff flow-gate flow-gate-selftest help test ci signoff signoff-lane signoff-top signoff-top-eco early lock bench-signoff mutants-signoff
+.PHONY: handoff flow-gate flow-gate-selftest help test ci signoff signoff-lane signoff-top early lock bench-signoff mutants-signoff
 
 help:
 	@echo "make test      the CI checks (same as .ci/run)"
@@ -18,20 +18,12 @@ help:
 -include flow/flow.mk
 -include checks/checks.mk
 
-# Release 1.3.1: the patched sources and the ECO stage on release 1.3's top
--include eco/eco.mk
--include flow/eco.mk
-
 # CI: each check runs even if an earlier one failed, and the summary line counts them
 # bench-signoff runs beside the rest, since it shares nothing with the layout flow
-# Release 1.3.1's checks follow release 1.3's: its patched bench beside the flow, then the patched top's
-# synthesis and proof, the ECO stage on the routed top and the proof of its result
-CI_SIDE ?= bench-signoff bench-signoff-eco
+CI_SIDE ?= bench-signoff
 CI_CHECKS ?= model-test cases-check synth-lane synth-top equiv-lane equiv-top \
 	place-lane place-top final-lane final-top equiv-route-lane equiv-route-top equiv-route-selftest flow-gate early floorplan-check floorplan-check-selftest bist-fault xcheck xcheck-bad init-bad \
-	scan-check scan-check-selftest scan-shift scan-shift-selftest flow-gate-selftest \
-	model-test-eco synth-top-eco equiv-top-eco eco-top equiv-route-top-eco eco-base-selftest floorplan-check-eco \
-	floorplan-spares-eco-selftest eco-masks-selftest xcheck-eco bist-fault-eco
+	scan-check scan-check-selftest scan-shift scan-shift-selftest flow-gate-selftest
 
 test ci:
 	$(PYTHON) scripts/run_checks.py $(addprefix --side ,$(CI_SIDE)) $(CI_CHECKS)
@@ -51,21 +43,17 @@ early:
 	signoff run signoff/lpa_lane.toml --early build/lpa_lane/pnr/place.def --out build/signoff/lpa_lane.early
 	signoff run signoff/lpa_top.toml --early build/lpa_top/pnr/place.def --out build/signoff/lpa_top.early
 
-# Whole sign-off of release 1.3.1: the lane, then release 1.3's top rebuilt and
-# checked against its released layouts, the ECO on it and the ECO'd top's own
-# run, then the project's checks on the sign-off runs' netlists and parasitics,
-# the floorplan and scan checks on the final layouts, the ECO's mask comparison
-# with release 1.3's GDS, and the four-state reset
-# check, the BIST run and its fault test on the patched RTL. The top's run reads
-# the lane's, so the two never run side by side, even under -j. Release 1.3's
-# own top is signed off by make signoff-top.
+# Whole sign-off, lane first, then the project's own checks on the sign-off
+# run's netlists and parasitics, the floorplan and scan checks on the final
+# layouts, the four-state reset check, and the BIST run and its fault test. The
+# top's run reads the lane's, so the two never run side by side, even under -j.
 signoff:
 	$(MAKE) signoff-lane
-	$(MAKE) signoff-top-eco
-	$(MAKE) checks-eco eco-paths
-	$(MAKE) floorplan-check-eco eco-masks
-	$(MAKE) scan-check-eco scan-shift-eco
-	$(MAKE) xcheck-eco bench-bist-eco bist-fault-eco
+	$(MAKE) signoff-top
+	$(MAKE) checks CHECK_STAGE=signoff
+	$(MAKE) floorplan-check
+	$(MAKE) scan-check scan-shift SCAN_STAGE=$(FINAL_STAGE)
+	$(MAKE) xcheck bench-bist bist-fault
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which no pending item may be open
 SIGNOFF_FLAGS ?=
@@ -75,9 +63,6 @@ signoff-lane: final-lane
 
 signoff-top: final-top signoff/lpa_top.sources.toml
 	signoff run signoff/lpa_top.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/lpa_top
-
-signoff-top-eco: eco-top eco-src synth-top-eco signoff/lpa_top.sources.toml
-	signoff run signoff/lpa_top_eco.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/lpa_top_eco
 
 # Supply feed points of the top for the IR analysis, at the strap ends on the die edges
 signoff/lpa_top.sources.toml: build/lpa_top/pnr/final.def scripts/power_sources.py
@@ -115,19 +100,18 @@ include tools/handoff.mk
 
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff.work
-HANDOFF_CHECKS := build/checks/eco_signoff
+HANDOFF_CHECKS := build/checks/signoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_PAIRS := fast:ff_n40C_1v95 typical:tt_025C_1v80 slow:ss_100C_1v60
 HANDOFF_ALLOW_STALE ?=
 # HANDOFF_SIGNOFF holds a link for each level to the sign-off run of its final layout, under the level's name
 HANDOFF_SIGNOFF := build/handoff.runs
-# The top delivered is release 1.3.1's, the ECO'd release 1.3 top
-HANDOFF_TOP_RUN := build/signoff/lpa_top_eco
+HANDOFF_TOP_RUN := build/signoff/lpa_top
 HANDOFF_LANE_RUN := build/signoff/lpa_lane
-HANDOFF_TOP_GDS := build/lpa_top_eco/final.gds
-TOP_STAGE := final
-TOP_STAGE_DB := build/lpa_top_eco/pnr/final.odb
-TOP_STAGE_INPUTS := build/lpa_top_eco/pnr/route.inputs
+HANDOFF_TOP_GDS := build/lpa_top/final.gds
+TOP_STAGE := $(FINAL_STAGE)
+TOP_STAGE_DB := build/lpa_top/pnr/$(TOP_STAGE).odb
+TOP_STAGE_INPUTS := build/lpa_top/pnr/$(TOP_STAGE).inputs
 HANDOFF_TOP_MODES := func shift capture mbist
 HANDOFF_MODE_FILES := lpa_lane.func lpa_lane.shift $(addprefix lpa_top.,$(HANDOFF_TOP_MODES))
 
