@@ -29,7 +29,16 @@ the chain balance. The MF rows come from a review of the plan for
 release 1.3.1, STATUS.DROPPED made from spare cells in metal alone, by a
 reviewer who had no part in it and read the statement of work and the whole
 plan, and worked cases through the register's function, the resets and modes,
-the frozen base and the budgets. From release 1.3 the ER rows' function is part of the base;
+the frozen base and the budgets. The FO rows come from a review of release 1.4,
+the base at the outlines and lane pins delivered at RTL freeze with
+STATUS.DROPPED in its RTL, by a reviewer who had no part in it. The reviewer read
+the statement of work, the plan, the project's RTL, flow and checks, and the
+first layouts of the new base (L14 and the top's first run), and recomputed the
+lane's utilization, the read data wires from each macro to its lane's pins, the
+channels and the pins on each edge. It found no fault in the lane's layout or
+in the top's routing, timing or power, and named
+the clock skew at the narrower top as a risk to measure, which the clock tree
+check on TS13 did (0.601 ns at ss). From release 1.3 the ER rows' function is part of the base;
 ER-2 and ER-3 concerned the ECO stage of releases 1.2 and 1.2.1, which builds
 from their commits. A row marked open is listed among the pending items.
 
@@ -231,4 +240,30 @@ MF-5   The new wires pass clock leaves near u_regs     medium    The changed net
        About 5 fF on a leaf adds about 5 ps, the                 within 3 um of a routed pin's cell, and     TS10's (ES11)
        whole skew margin of release 1.3 at ss, with              the clock check's latest and earliest
        the frozen tree leaving no repair.                        sinks are compared with release 1.3's.
+FO-1   The pin table writer could not read the lane's  medium    The writer reads rows given from a place,   make pin-order, and the
+       rows given from a place, so the delivered                 and make pin-order writes both tables       floorplan check, which reads
+       table kept release 1.3's order                            again from the plans.                       the same plans (L14, T30)
+       (``mem_read_data[31:0]`` in a block from 5 to
+       50 um), where the routed lane has those bits
+       from 17.71 to 49.91 um, out of bit order and
+       with 23 other pins among them.
+FO-2   Block pins straight across the lane's pins      medium    Each surface and pixel slice of the block   the floorplan check's pin plan
+       take the lane's order, so ``surf_data`` above             is spread in bit order over the extent of   item on T30
+       lane 0 ran 0, 11, 12, 14 and so on, where                 its lane's pins of that slice.
+       release 1.3.1 delivered every slice in bit
+       order.
+FO-3   The integration notes still named               medium    The notes and the README describe release   the documents of release 1.4
+       ``spare11_flop_reset`` as the flag's register,            1.4, where the flag's register is
+       which in the new base is an unused spare with             ``u_regs.dropped``.
+       ``D`` tied low, and gave release 1.3.1's
+       outline and figures.
+FO-4   At the delivered outline the routed lane fills  medium    None within the delivered outline. Two      floorplan check on L14, a
+       68.7% of its rows against 60% within 1.5                  resolve channels would remove about 4,000   listed miss (open)
+       points, so the base misses a target.                      cells a lane, but a drain would take 512
+                                                                 cycles against 256. The miss is listed and
+                                                                 the README says so.
+FO-5   Release 1.3.1's ECO scripts and patches stay    low       None: they stay in the tree, outside the    the README, which names
+       on the main branch with no make target, and               build and CI, and run from release 1.3.1's  15f4884; CI names none of them
+       its RTL patch no longer applies to the new                commit.
+       RTL.
 =====  ==============================================  ========  ==========================================  ==============================

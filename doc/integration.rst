@@ -8,180 +8,74 @@ sky130_fd_sc_hd cells for a main clock of 104 MHz. It holds the lane partition
 The chip sees only ``lpa_top``. The lane's views are delivered as well, because
 the block's timing and static drop are judged flat across both levels.
 
-These notes describe release 1.3.1, release 1.3's routed top with one register
-added in metal alone (section Release 1.3.1), and release 1.3, the base built
-from RTL at both levels that it changes. Release 1.3 takes in the tile drop
-registers that releases 1.2 and 1.2.1 added to release 1.1's routed top, and
-both levels carry spare cells, so that a fault found after tape-out can be fixed
-in metal alone (sections Release 1.3 and Spare cells). The earlier releases build
-from their own commits, 1.0 from 07e3ed9, 1.1 from 970f46a, 1.2 from 0e614dd,
-1.2.1 from 01bc1f6 and 1.3 from 055e3c5. The ECO stage of releases 1.2 and 1.2.1
-is not on the main branch.
+These notes describe release 1.4, a base built from RTL at both levels with the
+outlines delivered at RTL freeze and the lane's pins in the places delivered
+then (sections Outline, RTL freeze and Pin order). Its RTL holds STATUS.DROPPED,
+which release 1.3.1 added to release 1.3's routed top in metal alone, and both
+levels carry spare cells, so that a fault found after tape-out can be fixed in
+metal alone (section Spare cells). The earlier releases build from their own
+commits, 1.0 from 07e3ed9, 1.1 from 970f46a, 1.2 from 0e614dd, 1.2.1 from
+01bc1f6, 1.3 from 055e3c5 and 1.3.1 from 15f4884. The ECO stages of releases
+1.2, 1.2.1 and 1.3.1 run only from their own commits.
 
-The lane was laid out and signed off in run L13. The top of release 1.3 was laid
-out in run T27 and signed off in run TS10, and the release run R6 rebuilt both
-byte for byte and signed them off with the release bars. Release 1.3.1's top is
-the ECO run E36 on that top, signed off in ES12 and again in the release run R7.
-Each figure names the run that made it. A figure of an earlier run is given only
-where the later release did not measure it, or for comparison. The outlines,
-pins and port budgets in ns are those of release 1.0.
+The lane was laid out and signed off in run L14, and the top was laid out in run
+T30 and signed off in run TS13. Each figure names the run that made it. A figure
+of an earlier run is given only for comparison. The port budgets in ns are those
+of release 1.0.
 
-Release 1.3.1
-=============
-
-Release 1.3.1 adds STATUS bit 12, DROPPED, which reads 1 exactly when one of
-DROPS0..3 is not 0, so that software polling STATUS learns of a drop without
-reading the four counters across the bridge. The interface specification gives
-it in the STATUS table and in section Drop flag. It says nothing of which tile
-dropped, and the drops of one tile are still read from TILE_DROPS0..3. Nothing
-else changed at the ports or registers.
-
-The change was made on release 1.3's routed top with spare cells alone, in
-met1 to met3. No cell was added, removed, moved or resized, and the lane, the
-clock tree, the pins, the outline, the grid and every placement are release
-1.3's. Only the masks of mcon, met1, via, met2, via2 and met3 are new: the
-comparison of the two GDS files found every other layer the same, li1 and the
-base layers included (``make eco-masks``, R7). In RTL terms the change is a
-patch on release 1.3's ``lpa_regs`` (``eco/rtl.patch``), and the committed RTL
-stays release 1.3's.
-
-=======================  ================================  ==========================
-Spare cell               Use                               RTL equivalent
-=======================  ================================  ==========================
-``spare11_flop_reset``   the flag's register, reset by     ``u_regs.dropped``
-                         ``rst_n``
-``spare11_oai21_0``,     next state: (flag or any drop)    ``u_regs.dropped`` D
-``spare11_inv_0``        and not DROP_CLEAR
-``spare09_nor2_1``,      any of the four registered drop   ``|u_regs.drop``
-``spare09_inv_1``,       pulses
-``spare09_aoi21_0``,
-``spare09_and2_0``,
-``spare09_nand2_0``
-``spare09_buf_0``,       drive of the long nets of the     none
-``spare08_buf_0``,       change
-``spare11_buf_0``
-``spare11_and2_0``       flag at the STATUS address        ``status[12]`` term
-``spare14_or2_0``        ORed into bit 12 of the read      ``rdata[12]``
-                         data, ahead of the load mux of
-                         ``u_reg_bridge.read_data[12]``
-=======================  ================================  ==========================
-
-The spare flop keeps its name, so tests and debug address the flag's register
-as ``spare11_flop_reset``. It is scanned in its place in its chain, since its
-clock, reset and scan pins did not change. The proofs pair it with
-``u_regs.dropped`` by its behaviour. The edit list of 35 pin moves, the 24 nets
-that it changed and the runs that led to it are in the run record of the ECO.
-
-The change moved the block's figures by a few picoseconds at most. The lane is
-release 1.3's, so its figures are L13's.
-
-================================================  ===========  =============  ============
-Figure                                            Release 1.3  Release 1.3.1  Made by
-                                                  (TS10)       (ES12)
-================================================  ===========  =============  ============
-top setup, every mode at ss (ns)                  +0.523       +0.526         sign-off
-top hold, every mode at ff (ns)                   +0.052       +0.052         sign-off
-flat ``func`` setup at ss, hold at ff (ns)        +0.552,      +0.552,        flat check
-                                                  +0.025       +0.025
-into the flag's register, setup at ss and hold    none         +2.446,        new path
-at ff (ns)                                                     +0.369         check
-flag to ``u_reg_bridge.read_data[12]``, setup at  none         +5.808,        new path
-ss and hold at ff (ns)                                         +0.743         check
-``clk`` insertion at ss, earliest to latest (ns)  5.716 to     5.717 to       clock check
-                                                  6.445        6.448
-``clk`` skew at ss, tt, ff (ns)                   0.695,       0.696,         clock check
-                                                  0.368,       0.368,
-                                                  0.230        0.230
-power of the block on the workload at tt (mW)     189.7        189.6          sign-off
-static drop at the top, ``VPWR``                  0.646%       0.646%         sign-off
-cells added, removed, moved, resized              \-           0, 0, 0, 0     sign-off
-nets changed                                      \-           24             sign-off
-================================================  ===========  =============  ============
-
-The latest sink at ss is still the ``clk1`` pin of ``u_stack3.u_mem_surf``, now
-at 6.448 ns against 6.445 ns, and the earliest still a flop of lane 1's resolve
-stage, at 5.717 ns against 5.716 ns. Every sink's arrival moved by 1 to 3 ps,
-though no clock net changed. The sign-off extraction sees the new wires'
-coupling to the clock wires that they pass. The skew at ss is 0.696 ns, 4 ps
-inside the limit.
-
-The hand-off views of the top (GDS, netlists, parasitics, timing models, LEF and
-constraints) are new for release 1.3.1 and come from the ECO'd top and its
-sign-off run. The lane's views are release 1.3's. Only the masks of mcon, met1,
-via, met2, via2 and met3 differ from release 1.3's.
-
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 has the four read-only registers that release 1.2 added to the
-AHB-Lite map. The interface specification gives them in full, in sections
-Register map, Tile drop counts and Requests that meet.
+Release 1.4 has the function and registers of release 1.3.1. STATUS.DROPPED
+(interface specification, STATUS table and section Drop flag) is now the
+register ``u_regs.dropped`` of the RTL, synthesized, scanned and laid out with
+the rest of ``lpa_regs``, where release 1.3.1 made it from the spare flop
+``spare11_flop_reset`` and spare gates. Every spare cell of both levels is
+unused again. Against release 1.3.1 the block has changed as follows:
 
-==============  ============  ======  ==============================================
-Offset          Name          Access  Content
-==============  ============  ======  ==============================================
-0x020 + 4n      TILE_DROPS    R       bits 15:0 lane n's drops in the last tile
-                0..3                  whose drain has started (saturating at
-                                      0xFFFF), bits 31:16 that tile's number
-==============  ============  ======  ==============================================
-
-Software reads TILE_DROPS0..3 after a tile's ``pix_last`` and then TILE_DROPS0
-again, and takes the four counts where all five reads carry the same number.
-
-Up to release 1.2.1 the registers were an ECO on release 1.1's routed top. In
-release 1.3 they are part of the RTL, as the unit ``lpa_tile_drops`` under
-``lpa_regs`` (``u_regs.u_tile_drops``), and are synthesized, clock-gated, scanned
-and laid out with the rest of the top. Their function is that of releases 1.2
-and 1.2.1. Against releases 1.1 and 1.2.1 the block has changed as follows:
-
-- Nothing changed at the pins. No port, clock, memory, pipeline stage or lane
-  changed, and the outlines, pin plans, power grid, supply feed points, macro and
-  lane places and port budgets in ns are release 1.1's.
+- The block is 3,339.14 x 1,648.32 um and the lane 264.96 x 1,379.04 um, the
+  outlines delivered at RTL freeze. Releases 1.0 to 1.3.1 had a block of
+  3,478.98 x 1,648.32 um and a lane of 299.92 x 1,379.04 um. The stacks, bands
+  and channels are as before. Stack 0 and lane 0 stand where they stood, and
+  every column east of them stands 34.96 um further west for each lane west of
+  it, up to 139.84 um for stack 3.
+- The lane's pins stand in the places delivered at RTL freeze. The block's pins
+  keep the order of release 1.3.1 on every edge, each surface and pixel slice in
+  bit order over its lane's own pins, and their places follow the narrower
+  outline.
+- The lane's routed cells fill 68.7% of its rows against the target of 60%
+  (floorplan check on L14), a miss that stays open (section Outline).
 - Every view of both levels is new: netlists, parasitics, timing models,
-  constraints, GDS and LEF. Each LEF keeps its level's outline and pins. The
-  lane's RTL did not change, but its layout is new because it carries spares.
-- Both levels carry spare cells, 16 clusters in the lane and 20 at the top
-  (section Spare cells). The block has 93,482 cells as placed, fill, decap and
-  tap cells aside, of which 1,344 are spares (92,138 without them). The top has
-  21,610 and each lane 17,968, by the cell census of the final DEFs of T27 and
-  L13.
-- Every scan chain is 1,453 or 1,454 flops long (scan check on T27 and L13),
-  against 1,434 or 1,435 in release 1.1 (R2) and 1,443 or 1,444 in release 1.2.1
-  (R5). The order of the chains' pins is unchanged.
-- The timing models and constraints are written from the new layouts. The mean
-  arrival of ``clk`` at ss moved from 5.767 ns (TS9) and 5.788 ns (ES10) to
-  5.935 ns (TS10), and with it the reference pin of each port budget.
+  constraints, GDS and LEF.
 
-================================================  ===========  =============  ===========  ==========
-Figure                                            Release 1.1  Release 1.2.1  Release 1.3  Made by
-                                                  (TS9, L8)    (ES10)         (TS10, L13)
-================================================  ===========  =============  ===========  ==========
-top setup, every mode at ss (ns)                  +0.092       +0.061         +0.523       sign-off
-top hold, every mode at ff (ns)                   +0.039       +0.038         +0.052       sign-off
-lane setup at ss (ns)                             +0.501       as 1.1         +0.369       sign-off
-lane hold at ff (ns)                              +0.054       as 1.1         +0.008       sign-off
-flat ``func`` setup at ss, hold at ff (ns)        +0.230,      +0.058,        +0.552,      flat check
-                                                  +0.039       +0.043         +0.025
-``clk`` insertion at ss, earliest to latest (ns)  5.607 to     5.613 to       5.716 to     clock
-                                                  6.272        6.291          6.445        check
-``clk`` skew at ss, tt, ff (ns)                   0.634,       0.646,         0.695,       clock
-                                                  0.353,       0.356,         0.368,       check
-                                                  0.217        0.219          0.230
-mean arrival of ``clk`` at ss, tt, ff (ns)        5.767,       5.788,         5.935,       sign-off
-                                                  3.148,       3.159,         3.235,
-                                                  2.050        2.056          2.106
-power of the block on the workload at tt (mW)     185.8        186.3          189.7        sign-off
-power of one lane on the workload at tt (mW)      10.15        as 1.1         10.89        sign-off
-static drop at the top, ``VPWR``                  0.63%        0.63%          0.65%        sign-off
-lane utilization as routed                        59.7%        as 1.1         60.4%        floorplan
-                                                                                           check
-================================================  ===========  =============  ===========  ==========
+The table gives release 1.4's figures beside release 1.3.1's. The lane of
+release 1.3.1 is release 1.3's (L13).
 
-Release 1.2.1 kept release 1.1's lane, so its lane figures are those of L8. The
-worst flat ``func`` setup path at ss, which in release 1.2.1 was the carry chain
-of the tile drop counts, now ends in lane 2's resolve datapath
-(``u_lane2/u_resolve.g_datapath[0].stage3_product[1][31]``). The thinnest margins
-of release 1.3 are given under Limits of the checks.
+================================================  =============  ============  ============
+Figure                                            Release 1.3.1  Release 1.4   Made by
+                                                  (ES12, L13)    (TS13, L14)
+================================================  =============  ============  ============
+top setup, every mode at ss (ns)                  +0.526         +0.291        sign-off
+top hold, every mode at ff (ns)                   +0.052         +0.047        sign-off
+lane setup at ss (ns)                             +0.369         +0.424        sign-off
+lane hold at ff (ns)                              +0.008         +0.045        sign-off
+flat ``func`` setup at ss, hold at ff (ns)        +0.552,        +0.457,       flat check
+                                                  +0.025         +0.041
+``clk`` insertion at ss, earliest to latest (ns)  5.717 to       5.828 to      clock check
+                                                  6.448          6.460
+``clk`` skew at ss, tt, ff (ns)                   0.696,         0.601,        clock check
+                                                  0.368,         0.322,
+                                                  0.230          0.192
+power of the block on the workload at tt (mW)     189.6          191.7         sign-off
+power of one lane on the workload at tt (mW)      10.89          10.83         sign-off
+static drop at the top, ``VPWR``                  0.646%         0.656%        sign-off
+lane utilization as routed                        60.4%          68.7%         floorplan
+                                                                               check
+cells of the block as placed, with and without    93,482,        93,963,       cell census
+the spares                                        92,138         92,619
+================================================  =============  ============  ============
+
+The thinnest margins are given under Limits of the checks.
 
 Hand-off
 ========
@@ -190,8 +84,8 @@ Hand-off
 into ``build/handoff/`` and rebuilds nothing. It takes the top's views from
 ``build/lpa_top`` and its sign-off run ``build/signoff/lpa_top``, and the lane's
 from ``build/lpa_lane`` and ``build/signoff/lpa_lane``. The file names are those
-of releases 1.1 and 1.2.1. Release 1.2.1's hand-off took the top's views from the
-ECO stage (``build/lpa_top_eco``) instead. In the table ``<corner>`` stands for
+of the earlier releases. The hand-offs of releases 1.2.1 and 1.3.1 took the top's
+views from their ECO stage (``build/lpa_top_eco``) instead. In the table ``<corner>`` stands for
 ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
 
 ===============  ==========================================  ==========================================
@@ -286,18 +180,21 @@ given. The hand-off is made on the build of a whole ``make signoff``.
 ==============================  ===============  ===============  ========================
 Worst slack (ns)                ``lpa_lane``     ``lpa_top``      both levels flat
 ==============================  ===============  ===============  ========================
-setup, ``func`` at ss           +0.369 (L13)     +0.523 (TS10)    +0.552 (TS10)
-hold, every mode and corner     +0.008 at ff     +0.052 at ff     +0.025 at ff
-                                (L13)            (TS10)           (TS10)
+setup, ``func`` at ss           +0.424 (L14)     +0.291 (TS13)    +0.457 (TS13)
+hold, every mode and corner     +0.045 at ff     +0.047 at ff     +0.019 at ff
+                                (L14)            (TS13)           (TS13)
 ==============================  ===============  ===============  ========================
 
 The level figures are sign-off's, one mode and corner at a time. The flat figures
 come from the project's flat timing check on the sign-off runs' netlists and
-parasitics, the top of TS10 with the lanes of L13. The lane's setup figure is the
+parasitics, the top of TS13 with the lanes of L14. The lane's setup figure is the
 recovery check of its ``rst_n`` pin, and its worst setup between registers is
-+0.553 ns. Its hold figure is the path from the pin ``scan_in[14]`` to the first
-flop of chain 14 at ff, timed against the lane's own port budgets. Inside the
-block that path is timed flat, where no path has less than +0.025 ns of hold.
++0.468 ns. Its hold figure is the path from the pin ``frag_entry0[16]`` to its
+queue register at ff, timed against the lane's own port budgets. The top's
+setup figure is the path from the pin ``pix_ready`` to a clock gate of the
+sequencer's store, within the pixel port's budget, and its hold figure a path
+inside the sequencer's output stage. The flat hold figure is the path to the
+pin ``ahb_resp`` in ``shift`` at ff, and the flat ``func`` hold at ff is +0.041 ns.
 
 Outline
 =======
@@ -329,31 +226,22 @@ macro's signals at the height of that macro's channel), and on the south edge
 (pixels, drop pulse, the bottom macro's write data). The top macro's read data
 leave by the north edge.
 
-The die and the core (the extent of the rows) of each level:
+The die and the core (the extent of the rows) of each level, as delivered at RTL
+freeze:
 
-============  ================================  ======================================  ===========
-Level         Die (um)                          Core (um)                               Run
-============  ================================  ======================================  ===========
-``lpa_top``   (0, 0) to (3,478.98, 1,648.32)    (2.76, 2.72) to (3,476.22, 1,645.60)    T27
-``lpa_lane``  (0, 0) to (299.92, 1,379.04)      (2.76, 2.72) to (297.16, 1,376.32)      L13
-============  ================================  ======================================  ===========
+============  ================================  ======================================
+Level         Die (um)                          Core (um)
+============  ================================  ======================================
+``lpa_top``   (0, 0) to (3,339.14, 1,648.32)    (2.76, 2.72) to (3,336.38, 1,645.60)
+``lpa_lane``  (0, 0) to (264.96, 1,379.04)      (2.76, 2.72) to (262.20, 1,376.32)
+============  ================================  ======================================
 
-The lane is sized for 60% utilization as routed. Its synthesized cells with
-their scan twins (213,260 um2) grow by 13.5% through taps, the clock tree, repair
-and antenna diodes, as they did in run L4, and at 60% on the stack-high core of
-1,373.60 um that gives a core 294.40 um wide. The lane of L4 was sized at 60% of
-its synthesized cells without that growth, 264.96 um wide, and its routed cells
-filled 67.9% of the rows. The routed lane of L6 fills 60.0%. With four lanes
-34.96 um wider the top grew to 3,478.98 x 1,648.32 um (5.73 mm2, within the 7 mm2
-allowed).
-
-Release 1.1 keeps both outlines and both pin plans. Clock gating removed few
-cells from the lane (its routed cell area went from 235,971 to 234,877 um2), and
-the routed lane of L8 fills 59.7% of its rows, within the 1.5 points that the
-floorplan check allows, so the outline was not derived again. Release 1.3 keeps
-both outlines and pin plans too. The routed lane of L13 fills 60.4% of its rows
-with the spare cells and 59.9% without them (floorplan check), so the outline
-was kept.
+The lane was sized at 60% of its synthesized cells with their scan twins. Taps,
+the clock tree, repair buffers and antenna diodes add 13.7% to those
+cells (L14), and the spare cells 0.6 points, so the routed lane fills 68.7% of its
+rows, 68.1% without the spares (floorplan check on L14), against the target of
+60% within 1.5 points. The miss is listed as open. The lane routes on met1 to
+met4 with no DRC marker and meets timing at that figure (L14).
 
 Clocks
 ======
@@ -376,34 +264,34 @@ registers at that arrival, and the AHB-Lite master at the mean arrival of
 ``clk`` to every flop and macro clock pin to 6.8 ns, 3.3 ns of it inside a lane
 (3.0 ns up to release 1.0), and the skew to 0.7 ns. In release 1.1 clock gates
 cover nearly every register, and the mean arrival at the top's registers, which
-the neighbours must match, is later than in release 1.0. Release 1.3 moved it
-again, as the figures below the table give.
+the neighbours must match, is later than in release 1.0. Each base since has
+moved it a little, as the figures below the table give.
 
 ``hclk`` is asynchronous to ``clk``, and every functional path between the two
 domains passes the register bridge's synchronizers. The ``hclk`` tree is delayed
 at its root to about the mean arrival of the ``clk`` tree, because in scan capture
 ``test_clk`` drives both trees and the paths between them must meet hold. Since
 release 1.1 its pad is matched on ``test_clk`` as well as on the two functional
-clocks, and in ``func`` the mean arrival of ``hclk`` is 0.22 ns after that of
-``clk`` at ss (TS10). ``test_clk`` replaces both
+clocks, and in ``func`` the mean arrival of ``hclk`` is 0.03 ns before that of
+``clk`` at ss (TS13). ``test_clk`` replaces both
 clocks in shift and capture, and is driven at its port by a clock buffer.
 
 =================================================  ===========  ===========  ===========  ==================
 Figure (ns)                                        ss           tt           ff           Made by
 =================================================  ===========  ===========  ===========  ==================
-mean arrival of ``clk`` at the top's registers     5.935        3.235        2.106        sign-off, TS10
+mean arrival of ``clk`` at the top's registers     5.937        3.219        2.095        sign-off, TS13
 (``func``), the reference of the port budgets
-mean arrival of ``hclk`` (``func``)                6.153        3.348        2.226        sign-off, TS10
-mean arrival of ``test_clk`` (``shift``)           6.918        3.769        2.442        sign-off, TS10
-``clk`` port registers, farthest from the mean     0.143        0.119        0.099        sign-off, TS10
-``hclk`` port registers, farthest from the mean    0.092        0.060        0.039        sign-off, TS10
-``clk`` insertion over every flop and macro        5.716 to     3.133 to     2.068 to     clock tree check,
-clock pin, earliest to latest                      6.445        3.520        2.309        TS10
-``clk`` insertion inside a lane, at most           3.220        1.777        1.187        clock tree check,
-                                                                                          TS10
-``clk`` skew over both levels                      0.695        0.368        0.230        clock tree check,
-                                                                                          TS10
-mean arrival of the lane's ``clk`` from its pin    3.008        1.667        1.113        sign-off, L13
+mean arrival of ``hclk`` (``func``)                5.908        3.210        2.136        sign-off, TS13
+mean arrival of ``test_clk`` (``shift``)           7.017        3.824        2.484        sign-off, TS13
+``clk`` port registers, farthest from the mean     0.211        0.146        0.104        sign-off, TS13
+``hclk`` port registers, farthest from the mean    0.095        0.061        0.039        sign-off, TS13
+``clk`` insertion over every flop and macro        5.828 to     3.196 to     2.107 to     clock tree check,
+clock pin, earliest to latest                      6.460        3.534        2.309        TS13
+``clk`` insertion inside a lane, at most           3.067        1.685        1.129        clock tree check,
+                                                                                          TS13
+``clk`` skew over both levels                      0.601        0.322        0.192        clock tree check,
+                                                                                          TS13
+mean arrival of the lane's ``clk`` from its pin    2.896        1.597        1.067        sign-off, L14
 =================================================  ===========  ===========  ===========  ==================
 
 The mean arrival of ``clk`` at the top's registers in earlier releases:
@@ -414,38 +302,40 @@ Release  Run   ss (ns)     tt (ns)     ff (ns)
 1.0      TS2   4.900       2.684       1.746
 1.1      TS9   5.767       3.148       2.050
 1.2.1    ES10  5.788       3.159       2.056
+1.3      TS10  5.935       3.235       2.106
 =======  ====  ==========  ==========  ==========
 
 A neighbour clocked to the figures of an earlier release must move its port
 registers by the difference.
 
 The clock tree check runs flat across both levels at ss, tt and ff on sign-off's
-parasitics, those of TS10 for the top and of L13 for the lanes. Its insertion is
+parasitics, those of TS13 for the top and of L14 for the lanes. Its insertion is
 the late arrival, its skew the spread of arrivals midway between early and late.
 It times ``clk`` in ``mbist``, where the 384 scan shadow registers have no clock,
 so they count only in ``shift``. Sign-off's mean arrival is also taken midway
 between early and late, over the top's own registers, with each lane and macro
-left out as a block. At ss (TS10) the skew
-runs from ``u_lane1/u_resolve.colour_q[4]$_DFF_P_/CLK`` (5.716 ns) to
-``u_stack3.u_mem_surf.u_sram.u_macro/clk1`` (6.445 ns), the latest sink.
+left out as a block. At ss (TS13) the skew of 0.601 ns runs from
+``u_lane0/u_merge.drop$_DFF_PN0_/CLK`` to
+``u_sequencer.g_store[5].entry_data[116]$_DFF_P_/CLK``, which is also the latest
+sink (6.460 ns). The latest macro clock pin is at 6.413 ns.
 
 In ``shift`` ``test_clk`` drives both trees through their muxes. The clock tree
 check reports them there without a limit. The main tree holds every flop of
-both levels and the 24 macro clock pins (23,177 sinks, with the scan shadow
+both levels and the 24 macro clock pins (23,178 sinks, with the scan shadow
 registers), and the fabric tree the 104 ``hclk`` flops, four of them spares. A
 sink is counted to the tree whose mux takes its clock away when that mux's arcs
 are disabled. The offset is the fabric tree's mean arrival less the main tree's,
 with the range over any pair of sinks in parentheses.
 
 =====================================  ==================  ==================  ==================
-Figure (ns), ``shift``, TS10           ss                  tt                  ff
+Figure (ns), ``shift``, TS13           ss                  tt                  ff
 =====================================  ==================  ==================  ==================
-main tree insertion                    6.750 to 7.479      3.698 to 4.085      2.422 to 2.663
-main tree skew                         0.695               0.368               0.230
-fabric tree insertion                  6.998 to 7.010      3.805 to 3.815      2.520 to 2.528
-fabric tree skew                       0.011               0.009               0.008
-offset of the fabric tree              -0.097 (-0.458 to   -0.075 (-0.266 to   -0.013 (-0.137 to
-                                       +0.248)             +0.111)             +0.101)
+main tree insertion                    6.983 to 7.614      3.843 to 4.180      2.520 to 2.722
+main tree skew                         0.601               0.322               0.192
+fabric tree insertion                  6.857 to 6.865      3.728 to 3.733      2.466 to 2.470
+fabric tree skew                       0.008               0.005               0.004
+offset of the fabric tree              -0.355 (-0.721 to   -0.217 (-0.431 to   -0.117 (-0.244 to
+                                       -0.112)             -0.104)             -0.048)
 =====================================  ==================  ==================  ==================
 
 In release 1.0 the fabric tree ran 0.920 ns ahead of the main tree in ``shift``
@@ -591,21 +481,23 @@ has 2% (36 mV at 1.80 V) and each lane 1% (18 mV).
 =========================  ==========================================  ==========
 Figure                     Value                                       Run
 =========================  ==========================================  ==========
-feed points of the top     746 (372 ``VPWR``, 374 ``VGND``), at the    TS10
+feed points of the top     726 (362 ``VPWR``, 364 ``VGND``), at the    TS13
                            strap ends on the die edges
-drop at the top            ``VPWR`` 0.65% (11.6 mV), ``VGND``          TS10
-                           0.57% (10.2 mV)
-drop in the lane, fed at   ``VPWR`` 0.0305% (0.55 mV)                  L13
-its supply pins
-power of the block         189.7 mW on the workload run at tt, of      TS10
-                           which 43.6 mW in the four lanes, 120.2 mW
+drop at the top            ``VPWR`` 0.66% (11.8 mV), ``VGND``          TS13
+                           0.59% (10.6 mV)
+drop in the lane, fed at   ``VPWR`` 0.020% (0.36 mV), ``VGND``         L14
+its supply pins            0.010% (0.18 mV)
+power of the block         191.7 mW on the workload run at tt, of      TS13
+                           which 43.3 mW in the four lanes, 120.2 mW
                            in the twelve macros (48.2 mW from the
                            macros' Liberty and 72 mW added) and
-                           25.9 mW in the top's own cells. The block
-                           took 185.8 mW in release 1.1 (TS9) and
+                           28.3 mW in the top's own cells. The block
+                           took 189.6 mW in release 1.3.1 (ES12),
+                           185.8 mW in release 1.1 (TS9) and
                            255.7 mW in release 1.0 (TS2).
-power of one lane          10.89 mW, against 10.15 mW in release 1.1   L13
-                           (L8) and 24.00 mW in release 1.0
+power of one lane          10.83 mW, against 10.89 mW in release 1.3   L14
+                           (L13), 10.15 mW in release 1.1 (L8) and
+                           24.00 mW in release 1.0
 =========================  ==========================================  ==========
 
 The macros are uncharacterized, so sign-off adds an estimate of 6 mW to what each
@@ -627,15 +519,15 @@ run of top flops.
 Chains         Flops    At the     In the four  Lockup   Run
                         top        lanes        latches
 =============  =======  =========  ===========  =======  ====
-0 to 8         1,454    350        1,104        6        T27
-9 to 12        1,453    349        1,104        6        T27
-13 to 15       1,453    353        1,100        6        T27
+0 to 9         1,454    350        1,104        6        T30
+10 to 12       1,453    349        1,104        6        T30
+13 to 15       1,453    353        1,100        6        T30
 =============  =======  =========  ===========  =======  ====
 
-The figures come from the scan check on the final layouts of T27 and L13, and the
+The figures come from the scan check on the final layouts of T30 and L14, and the
 scan shift simulation shifted a pattern through every chain of those layouts.
 Each lane holds 4,413 scan flops, 276 in each of chains 0 to 12 and 275 in each
-of chains 13 to 15, and the top 5,605, the spare flops of both levels included. A
+of chains 13 to 15, and the top 5,606, the spare flops of both levels included. A
 lockup latch (``scan_lockup_*``), open while its launching clock is low, sits at
 every hop between clock trees: from the ``hclk`` flops to the ``clk`` flops, in
 front of lane 0 and at the end of each lane's part of the chain. The latches add
@@ -677,7 +569,7 @@ lost. A run takes 5,127 ``clk`` cycles from the fall of ``bist_done`` to its
 rise, against 8,000 allowed. The testbench counts a run that starts after a
 reset from the request instead, and a CTRL write made during INIT gives 5,344
 cycles, which include the rest of that INIT. The testbench's figure,
-``mbist_cycles``, is the longest of its ten runs, 5,344 (the bench run of TS12,
+``mbist_cycles``, is the longest of its ten runs, 5,344 (the bench run of TS13,
 which prints the length of every run). The INIT that follows a run is not
 counted.
 
@@ -716,11 +608,11 @@ net are dont_touch, so repair and the tree builder left them as they were made.
 The flops are ordinary scan flops on ungated leaves of their clock tree, with
 ``SCE`` on ``scan_en`` and ``SCD`` and ``Q`` in a scan chain, and the reset flop
 has ``RESET_B`` on a branch of its domain's reset tree. The flops are not
-dont_touch, and repair resized one of them at the top, ``spare06_flop_reset``,
-to ``sdfrtp_2``.
+dont_touch, so repair may resize them, though in T30 and L14 every spare flop
+kept its master.
 
 A cluster takes about 134 um2, so the spares take 2,142 um2 in each lane and
-2,679 um2 at the top (floorplan check on L13 and T27).
+2,678 um2 at the top (floorplan check on L14 and T30).
 
 Places
 ------
@@ -734,13 +626,13 @@ side.
 ============  ==================================  ========  ========  ========================
 Level         Region                              Clock     Clusters  Reset of the reset flop
 ============  ==================================  ========  ========  ========================
-``lpa_lane``  north third of the core             ``clk``   4         ``rst_n``
-``lpa_lane``  middle third                        ``clk``   7         ``rst_n``
+``lpa_lane``  north third of the core             ``clk``   5         ``rst_n``
+``lpa_lane``  middle third                        ``clk``   6         ``rst_n``
 ``lpa_lane``  south third                         ``clk``   5         ``rst_n``
-``lpa_top``   north band                          ``clk``   6         tree of ``u_rst_core``
+``lpa_top``   north band                          ``clk``   7         tree of ``u_rst_core``
 ``lpa_top``   north band, beside the AHB-Lite     ``hclk``  2         ``u_hrst_sync``
               slave and the bridge's fabric half
-``lpa_top``   south band                          ``clk``   8         tree of ``u_rst_core``
+``lpa_top``   south band                          ``clk``   7         tree of ``u_rst_core``
 ``lpa_top``   column of a stack, one in each      ``clk``   4         tree of ``u_rst_core``
 ============  ==================================  ========  ========  ========================
 
@@ -750,9 +642,9 @@ floorplan check (``make floorplan-check``) lists every cluster of a level's fina
 DEF with its region, clock, centre and extent in the level's own coordinates and
 the net that resets its reset flop, for example::
 
-    NOTE spare18: north band, hclk, 16 cells around 3324.1 1583.4 um over 35.4 x 8.2 um, reset from _07773_ (_14200_ X, mux2_1)
+    NOTE spare18: north band, hclk, 16 cells around 3126.2 1608.9 um over 32.7 x 10.9 um, reset from _07868_ (_14259_ X, mux2_1)
 
-Here ``_07773_`` is the output of ``u_hrst_sync`` after its ``test_mode`` bypass.
+Here ``_07868_`` is the output of ``u_hrst_sync`` after its ``test_mode`` bypass.
 
 Taking up a spare
 -----------------
@@ -801,26 +693,29 @@ Limits of the checks
   240 pins are listed in the sign-off configuration with their measured slew, and
   sign-off holds them, like every other pin, to the kit's 1.5 ns. The project's
   SRAM path check holds them to 0.05 ns at ss and 0.04 ns at ff. On the views of
-  TS10 the worst was 0.049 ns at ss and 0.026 ns at ff in that check, and
-  0.033 ns at tt in sign-off.
+  TS13 the worst was 0.048 ns at ss and 0.026 ns at ff in that check, and
+  0.032 ns at tt in sign-off.
 - Macro power, and with it the power and static drop figures, are estimates.
-- No item of the sign-off configuration is pending. The thinnest margins are the
-  skew at ss (0.695 ns against 0.7 ns, clock tree check on TS10), the lane's
-  hold at ff (+0.008 ns, L13), the flat hold at ff (+0.025 ns, TS10) and the
-  insertion inside a lane at ss (3.220 ns against 3.3 ns, TS10).
-- The flow extracts routed layouts as sign-off does, and at the top its last
-  stage reads the slacks of TS10 to within 0.01 ns. In the lane it reads
-  +0.17 ns of setup and +0.05 ns of hold, where sign-off reads +0.369 ns and
-  +0.008 ns (L13). The cause of the difference has not been traced.
+- No item of the sign-off configuration is pending. One project target is
+  missed and listed: the lane's utilization, 68.7% against 60% (section
+  Outline). The thinnest margins are the flat hold at ff (+0.019 ns in
+  ``shift``, TS13), the top's hold (+0.047 ns, TS13) and the lane's (+0.045 ns,
+  L14), the insertion at ss (6.460 ns against 6.8 ns, clock tree check on TS13)
+  and the skew at ss (0.601 ns against 0.7 ns, the same check).
+- The flow extracts routed layouts as sign-off does, but its last stage reads
+  less setup slack than sign-off: +0.12 ns at the top against +0.291 ns (T30,
+  TS13) and +0.28 ns in the lane against +0.424 ns (L14). Hold agrees within
+  0.01 ns. The cause of the setup difference has not been traced.
 - The testbench never runs ``test_mode`` and never toggles ``test_clk``. Shift is
   simulated on the final layouts, capture is only timed.
-- The spare cells have not yet been used in a trial fix, so no metal-only change
-  has been made or checked with them.
+- Release 1.3.1 made its change from 13 spare cells of release 1.3's top in
+  metal alone. The spares of release 1.4's layouts have not been used in a
+  trial fix.
 
 RTL freeze
 ==========
 
-The RTL was frozen at commit 89f9a48. Three changes followed, each for the reason
+The RTL was frozen at commit 89f9a48. Four changes followed, each for the reason
 that the design specification gives in the section named:
 
 =======  ===============================================  ==============
@@ -834,16 +729,21 @@ Release  Change                                           Section
 1.2      tile drop counts, an ECO on release 1.1's        Tile drop
          routed top, and part of the RTL from release     counts
          1.3 (commit 30bfda7)
+1.3.1    STATUS.DROPPED, an ECO on release 1.3's routed   Drop flag (of
+         top, and part of the RTL from release 1.4        the interface
+                                                          specification)
 =======  ===============================================  ==============
 
 Any further change needs a reason from a report or a failing test. Once a base
 has been handed off, a change is made as a metal-only ECO with the spare cells
 where it can be (see Spare cells), and otherwise needs a new base.
 
-The pin order is fixed with the freeze. The lane's outline was re-derived after
-it for 60% utilization as routed, and the top's follows from the lanes, the
-stacks and the channels between them (see Outline). Since every pin place is
-given from the length of its edge, the order did not change with the outline.
+Both outlines and the lane's pins are those delivered at the freeze, in release
+1.4 as at the freeze itself. The lane's pins were placed then by the pin placer,
+and its pin plan now gives each of them the place that it had then, so the
+lane's pin order and coordinates are the delivered ones. Releases 1.0 to 1.3.1
+had wider outlines and other pin places. The block's pins were not delivered at
+the freeze.
 
 Pin order
 =========
@@ -852,16 +752,18 @@ The tables that follow give every signal pin of each level in order along its
 edge, north and south edges from west to east, east and west edges from south to
 north, with the lane seen at R0. ``make pin-order`` writes them from the pin plan
 that is committed with each level's floorplan script, and the floorplan places
-every pin from that plan, so a new netlist cannot move a pin. The pins of a row
-take equal shares of its span, each pin at the middle of its share and on the
-nearest routing track. A span is measured along the edge from its west or south
-end, where ``edge`` is the length of the edge, ``macro`` the SRAM macro's height
-and ``pitch`` the stack pitch, as the design specification gives them in section
-Floorplan. Because every place follows from the edge length, the order stays
-fixed when an outline changes. The block's surface and pixel slices stand
-straight above and below their lanes' own pins, bit for bit. Lanes 1 and 3 are
-placed mirrored, so their memory edge, the order of their north and south pins
-and the block's slices above and below them run the other way.
+every pin from that plan, so a new netlist cannot move a pin. A row given from a
+place puts its first pin on the routing track at that place and each next pin on
+the next track. The pins of a span take equal shares of it, each pin at the
+middle of its share and on the nearest routing track. A span is measured along
+the edge from its west or south end, where ``edge`` is the length of the edge,
+``macro`` the SRAM macro's height and ``pitch`` the stack pitch, as the design
+specification gives them in section Floorplan. The lane's north and south pins
+and its read address are given from places, the pins of its memory channels by
+spans. Each of the block's surface and pixel slices is spread in bit order over
+the extent of its lane's own pins of that slice. Lanes 1 and 3 are placed
+mirrored, so their memory edge, the order of their north and south pins and the
+block's slices above and below them run the other way.
 
 The floorplan check holds the layout to the plans. It reads each plan and fails
 on any pin that stands on another edge or layer or more than 0.01 um from its

@@ -562,9 +562,9 @@ segments, so the chains match by construction. In shift ``test_clk`` drives the
 ``hclk`` tree (about 0.45 ns at ff) and the ``clk`` tree (at least 1.6 ns at ff).
 Chain k runs from ``scan_in[k]`` through 6 or 7 ``hclk`` flops, a run of top
 ``clk`` flops, lanes 0 to 3 in turn and a second run of top flops to
-``scan_out[k]``. Each lane holds 273 or 274 flops of every chain, and the top
-sizes its own runs to make up the lanes' differences, so every chain has 1,433
-or 1,434 flops. A lockup latch (open while its launching clock is low) sits at
+``scan_out[k]``. Each lane holds 275 or 276 flops of every chain, and the top
+sizes its own runs to make up the lanes' differences, so every chain has 1,453
+or 1,454 flops (scan check on T30 and L14). A lockup latch (open while its launching clock is low) sits at
 every hop between clock trees: from the ``hclk`` flops to the ``clk`` flops, in
 front of lane 0, and at the end of each lane's part of the chain. The lane's own
 tree adds about 1.1 ns (ff) to 3.1 ns (ss) behind its clock pin, far more than the
@@ -585,13 +585,13 @@ south.
 ============  ====================  ============================================
 Region        Size (um)             Contents
 ============  ====================  ============================================
-die           3,478.98 x 1,648.32   5.73 mm2, within the 7 mm2 limit
+die           3,339.14 x 1,648.32   5.50 mm2, within the 7 mm2 limit
 north band    full width x 160      distributor, sequencer input side,
                                     registers, BIST controller at the east end,
                                     read channel of the top macros
 macro stack   480 x 1,377.3         three macros with 92.4 um channels between
                                     them
-lane          299.92 x 1,379.04     one partition, 40 um from its stack
+lane          264.96 x 1,379.04     one partition, 40 um from its stack
 south band    full width x 110      output queue, pixel port registers, write
                                     channel of the bottom macros
 ============  ====================  ============================================
@@ -602,18 +602,20 @@ grid, where the router reaches the pins, and the channels are a little wider tha
 the 90 um first planned. With the bands the height is 1,648.32 um. From west to
 east the columns are a 40 um edge channel, stack 0, 40, lane 0, 29.44, lane 1, 40,
 stack 1, a 60 um middle channel, stack 2, 40, lane 2, 29.44, lane 3, 40, stack 3
-and a 40 um edge channel, 3,478.98 um in all. The plain channels between lanes 0
+and a 40 um edge channel, 3,339.14 um in all. The plain channels between lanes 0
 and 1 and between lanes 2 and 3 are 29.44 um, within the 30 um limit.
 
-Utilization is the area of the standard cells, without fill and decap cells,
-over the area of the rows, measured on the routed lane. The lane is held to 60%
-within 1.5 points. Its outline is sized from the synthesized cells with every
-flop counted as its scan twin (213,260 um2), grown by the 13.5% that taps, the
-clock tree, repair buffers and diodes added in run L4, at 60%: a core of 294.40 x
-1,373.60 um and a die of 299.92 x 1,379.04 um (0.414 mm2). The first outline,
-sized at 60% of the synthesized cells alone, came out at 67.9% once routed (L4).
-The lane's height matches the stack, so that each macro's signals can enter at
-the height of its channels. The first
+Both outlines are the ones delivered at RTL freeze. The lane's was sized at 60% of
+its synthesized cells with every flop counted as its scan twin, a core of 259.44 x
+1,373.60 um and a die of 264.96 x 1,379.04 um (0.365 mm2). Utilization is the
+area of the standard cells, without fill and decap cells, over the area of the
+rows, measured on the routed lane, and the target is 60% within 1.5 points. Taps,
+the clock tree, repair buffers and antenna diodes add 13.7% (L14) to the
+synthesized cells, and the spare cells 0.6 points, so the routed lane fills 68.7%
+of its rows (floorplan check on L14). That misses the target, and the miss stays
+listed as open. The lane routes on met1 to met4 at that figure with no DRC
+marker. The lane's height matches the stack, so that each macro's signals can
+enter at the height of its channels. The first
 estimate of about 340 um of width assumed 21,000 cells; synthesis gave about
 15,400 before buffering and scan (run S1 in the run record).
 
@@ -629,7 +631,7 @@ The north band carries the top macro's read channel, the south band the bottom
 macro's write channel, and the edge and middle channels the port 0 address pins
 of the stacks beside them.
 
-The RTL was frozen at commit 89f9a48. Three changes followed, each for its own
+The RTL was frozen at commit 89f9a48. Four changes followed, each for its own
 reason: the reset retiming stage described under Resets (release 1.0), for the
 timing reason given there; the clock gates described under Clock gating
 (release 1.1), for registers that clocked without loading; and the tile drop
@@ -642,13 +644,15 @@ release 1.1 in place. From release 1.3 the same RTL is part of the base:
 the top, and no stage of the flow treats it apart. Release 1.3.1 adds
 STATUS.DROPPED (interface specification, section Drop flag), so that software
 polling STATUS learns of a drop without reading the four counters across the
-bridge. It is one register and a few gates in ``lpa_regs``, made from spare cells
-of release 1.3's routed top by a change in met1 to met3 alone, and it stays a
-patch on the RTL of release 1.3 (integration notes, section Release 1.3.1). The outline above was re-derived after the freeze to meet the utilization target as
-routed, and each level's pins are placed from a committed pin plan, so the pin
-order no longer follows the netlist. The integration notes give both levels' die
-and core and every pin in its order along the edges. Later RTL changes need a
-reason from a report or a failing test.
+bridge. It is one register and a few gates in ``lpa_regs``. Release 1.3.1 made
+them from spare cells of release 1.3's routed top by a change in met1 to met3
+alone (the run record of that ECO). Release 1.4 is a new base with
+the flag in its RTL, laid out at the outlines above and with the lane's pins in
+the places delivered at RTL freeze.
+Each level's pins are placed from a committed pin plan, so the pin order does not
+follow the netlist. The integration notes give both levels' die and core and
+every pin in its order along the edges. Later RTL changes need a reason from a
+report or a failing test.
 
 Top-level pins are on the north, south and east edges, as the interface
 specification lists them. The lane's pins are on its north edge (fragments,
@@ -867,6 +871,6 @@ no finite tile could reach 2000. It also prints
 both counted, with ``pix_ready`` high. This must be 256 at ``RESOLVE_CHANNELS`` =
 3. The BIST run prints ``FIGURE mbist_cycles N``, which must be at most 8,000. The
 testbench sees only the pins, so it counts from the fall of ``bist_done`` as the
-run starts (or from the ``bist_start`` edge for the first run after a reset) to
-its rise at the end. That includes the synchronizer and the one-cycle settle
+run starts, or from the request (the ``bist_start`` edge or the CTRL write) for
+the first run after a reset, to its rise at the end. That includes the synchronizer and the one-cycle settle
 before the BIST select rises, and leaves out the INIT that follows.

@@ -2,6 +2,56 @@
 Releases
 ========
 
+Release 1.4
+===========
+
+Release 1.4 is commit 861259d, the base built from RTL at both levels at the
+outlines delivered at RTL freeze, with the lane's pins in their delivered
+places and STATUS.DROPPED in the RTL, and the views that ``make signoff`` and
+``make handoff`` build from it (run R8). Both levels give SIGNOFF PASS with the
+release bars. One project target is missed and listed in ``signoff/pending``:
+the lane's utilization, 68.7% against 60%, so the block is not signed off at
+every target.
+
+Run R8
+------
+
+One ``make signoff SIGNOFF_FLAGS=--release`` ran from a clean clone of 861259d
+with an empty build folder (16:17 to 17:02), beside a CI run of the same commit.
+It built both levels from RTL, signed off the lane and the top with the release
+bars, and ran the project's checks; make exited 0.
+
+::
+
+    SIGNOFF PASS lpa_lane: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS lpa_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    skew 0.601 ns (limit 0.7) from u_lane0/u_merge.drop$_DFF_PN0_/CLK to u_sequencer.g_store[5].entry_data[116]$_DFF_P_/CLK  PASS
+    PENDING lane utilization: 68.7% (target 60 +- 1.5) (listed as floorplan-lane-utilization)
+    PASS: 0 of the checks above failed, 1 listed miss open
+    SCAN SHIFT PASS
+
+The lock check has nothing to compare in a clean clone; ``signoff lock`` in the
+working checkout passed. Sign-off passed with the release bars while
+``signoff/pending`` listed the project's own key for the utilization miss, so
+that miss is reported by the floorplan check alone. The final DEF and GDS of both levels equal those of L14 and T30
+byte for byte (SHA-256 prefixes 32fe2b6c91f3 for the lane's DEF, 31e9ce8e5f1b
+and 11898fdb0d07 for the top's DEF and GDS), so the figures are those of L14
+and TS13: lane setup +0.424 ns and hold +0.045 ns, top +0.291 ns and +0.047 ns,
+power 191.7 mW, static drop 0.656% on ``VPWR``.
+
+The project's checks passed on the same build: flat timing (``func`` setup
++0.457 ns at ss, hold +0.041 ns at ff, +0.019 ns in ``shift``), the clock tree
+at ss, tt and ff (skew 0.601, 0.322 and 0.192 ns) and in shift, SRAM paths at
+ss and ff, the floorplan check of both levels with the utilization miss
+listed, the scan check and the shift simulation through every chain, the
+four-state reset check, and the BIST run and its fault test.
+
+``make handoff`` on R8's build wrote 83 files and read back every view
+(``handoff: 83 files at 861259d0b4a0 (clean), 0 problems``), and ``make
+handoff-selftest`` failed the read-back of the constraint file that sources
+another, as it must. ``.ci/run`` with an empty ``HOME`` passed 27 of 27 checks
+on 861259d in 16.9 minutes, beside R8.
+
 Release 1.3.1
 =============
 

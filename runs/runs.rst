@@ -105,6 +105,14 @@ ES11   top    2c26792     sign-off FAIL   +0.526   0.00      +0.052  0         0
 E36    top    6573734     held route      n/a      n/a       n/a     0         0      282,637    dropped
 ES12   top    6573734     sign-off FAIL   +0.526   0.00      +0.052  0         0      282,637    dropped
 R7     both   15f4884     sign-off PASS   +0.526   0.00      +0.052  0         0      282,637    release
+L14    lane   337f251+    sign-off PASS   +0.424   0.00      +0.045  0         0      239,116    outline
+T28    top    337f251+    antenna         +0.40    0.00      +0.03   0         0                 outline
+TS11   top    337f251+    sign-off FAIL   +0.409   0.00      +0.034  0         0      283,229    outline
+T29    top    337f251+    antenna         +0.12    0.00      +0.05   0         0                 outline
+TS12   top    337f251+    sign-off FAIL   +0.291   0.00      +0.047  0         0      289,561    outline
+T30    top    0ef688b     antenna         +0.12    0.00      +0.05   0         0                 outline
+TS13   top    0ef688b     sign-off PASS   +0.291   0.00      +0.047  0         0      289,514    outline
+R8     both   861259d     sign-off PASS   +0.291   0.00      +0.047  0         0      289,514    release
 =====  =====  ==========  ==============  =======  ========  ======  ========  =====  =========  ===============
 
 T10 and TS0 used the working tree's flow of 05:04 on a netlist that a clean build does not give, and
@@ -158,3 +166,15 @@ levels and record, ES12 only levels, on the lane's run L13 of this machine. The
 runs' record is ``dropped``. ``9f4b059+`` marks the working tree on the way to
 2c26792. R7 is the release run of 1.3.1, from a clean clone, with the ECO'd
 top's sign-off figures; its ECO'd layout is E36's byte for byte.
+
+L14 and T28 to T30 are runs of release 1.4's base at the outlines delivered at
+RTL freeze, with the lane's pins in their delivered places and STATUS.DROPPED in
+the RTL; T28 to T30 give the flow's own figures at its last stage. L14 is the
+lane's layout and its sign-off run, whose first pass failed only its record of
+release 1.3's figures; the flow of 0ef688b rebuilt it byte for byte. TS11 failed
+levels (on that first lane pass) and record, and TS12 electrical, on one net's
+slew and load after 30 antenna diodes. T28 has the block's slices straight
+across from the lanes' pins, T29 and T30 in bit order. ``337f251+`` marks the
+working tree on the way to 0ef688b. The runs' record is ``outline``. R8 is the
+release run of 1.4, from a clean clone, with the top's sign-off figures; its
+layouts are L14's and T30's byte for byte.
