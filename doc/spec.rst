@@ -857,10 +857,10 @@ Throughput figures
 
 The testbench's workload run offers two fragments every cycle to uniformly random
 pixels and prints ``FIGURE fragments_per_kcycle N`` (fragments accepted times 1000
-over the cycles of FRAGMENT phase), which must be 2000. The rate holds for
-fragments spread over all four lanes. A lane takes at most one fragment a cycle
-and a pixel one every two cycles, so traffic on fewer lanes or pixels is taken
-more slowly. The phase is counted as the
+over the cycles of FRAGMENT phase), which must be 2000. Other traffic can be
+taken more slowly, because a lane takes at most one fragment a cycle and a pixel
+one every two cycles. Random pixels of a single quad, row or column fall short of
+two a cycle, and so do long runs of fragments to one lane. The phase is counted as the
 fragment port sees it, from the first cycle of the tile with ``frag_ready`` high to
 the cycle that transfers the ``frag_last`` beat, both counted. Around that window
 the sequencer spends one cycle raising ``frag_ready`` and, after the last beat,
